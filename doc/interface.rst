@@ -356,7 +356,7 @@ All four are on ``ring_clk``. The ring is a chain of nodes: the top's own regist
    * - 7:0
      - Register address.
 
-The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data (0 on an error) or the written data. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide.
+The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data or the written data. The data flit of an error response is 0. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide.
 
 A node performs the access in the core domain through a request and acknowledge handshake. The round trip of an access is about 10 ``ring_clk`` cycles plus one per node passed.
 
