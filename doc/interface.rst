@@ -24,7 +24,7 @@ Clocks and resets
 
 ``rst_n`` must be held low for at least 64 cycles of ``clk`` with both clocks running. This covers the two-stage synchronizer, the reset pipeline to the slices, and the time that the ring side of each ring node needs to see the core reset and drop a pending access (three ``ring_clk`` cycles, 30 ns). ``ring_rst_n`` must be held low for at least 8 cycles of ``ring_clk`` with ``ring_clk`` running. The two resets may overlap in any way.
 
-A core reset alone clears every tracker, queue, credit counter, arbiter, error counter and configuration register of the core domain, aborts a memory BIST run, and empties the filter. After ``rst_n`` rises, every slice writes all 256 sets of its filter invalid (256 cycles), and only then returns its credits to the top. A core reset does not clear the held read data of the ring nodes or the BITag epoch. It advances the epoch by one (see BITag below). Because the filter is emptied, no host may hold a line of this memory when ``rst_n`` is asserted. The link partners must treat a core reset as a reset of every link: they drop the credits that they hold and start from zero.
+A core reset alone clears every tracker, queue, credit counter, arbiter, error counter and configuration register of the core domain, aborts a memory BIST run, and empties the filter. After ``rst_n`` rises, every slice writes all 256 sets of its filter invalid (256 cycles), and only then returns its credits to the top. A core reset does not clear the held read data of the ring nodes. It advances the BITag epoch by one, or sets it to 0 when the ring is in reset too (see BISnp below). Because the filter is emptied, no host may hold a line of this memory when ``rst_n`` is asserted. The link partners must treat a core reset as a reset of every link: they drop the credits that they hold and start from zero.
 
 A ring reset alone clears the ring nodes and the ring master. Core operation and core registers are not affected. A ring access in progress is either performed in the core or not at all, and its response is lost.
 
@@ -151,7 +151,7 @@ One message goes to every host named in ``bisnp_hosts``. Each named host must an
 
 A tracker has at most one BISnp outstanding. Trackers 0 to 31 are write trackers, 32 to 39 read trackers.
 
-The epoch is a 2-bit value that every core reset advances by one and that no reset clears. A BIRsp whose epoch differs from the current one is dropped and counted in ``STALE_RESPONSES``. A response delayed over four or more core resets is not caught.
+The epoch is a 2-bit value. A core reset alone advances it by one. A core reset during which ``ring_rst_n`` is also low (a reset of the whole unit, as at power-up) sets it to 0, and the link partners must then be reset too. A BIRsp whose epoch differs from the current one is dropped and counted in ``STALE_RESPONSES``. A response delayed over four or more core resets is not caught.
 
 BIRsp
 ~~~~~
@@ -242,7 +242,7 @@ Lane 0 carries the completions of slices 0 to 3, lane 1 those of slices 4 to 7. 
 Transactions
 ------------
 
-The filter holds, for each line that it tracks, a sharer vector (one bit per host) and a state: S (any number of sharers, all shared) or E (one sharer, which may hold the line exclusively). A host that the filter does not name holds no copy. The filter may name a host that has silently dropped its copy.
+The filter holds, for each line that it tracks, a sharer vector (one bit per host) and a state: S (any number of sharers, all shared) or E (one sharer, which may hold the line exclusively). A third valid state, U, follows an uncorrectable error (see Errors). A host that the filter does not name holds no copy. The filter may name a host that has silently dropped its copy.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ Order and collisions
 Errors
 ------
 
-Each filter word carries SEC-DED over its 60 used bits. A single-bit error is corrected, the lookup decides on the corrected word, the corrected word is written back, and ``ECC_CORRECTED`` counts it. A lookup that meets a single-bit error takes one extra cycle and never stalls the set beyond that. A double-bit error is counted in ``ECC_UNCORRECTABLE``. The slice then takes that way as valid, in state S, with all 16 hosts as sharers and the tag that the word holds, so no write to the set's lines can commit without snooping every host, and the entry is rewritten with a clean code when the operation that met it ends. Its content after that is the corrected-or-widened entry; for a write hit on it, every host is snooped and the entry is invalidated.
+Each filter word carries SEC-DED over its 60 used bits. A single-bit error is corrected, the lookup decides on the corrected word, the corrected word is written back, and ``ECC_CORRECTED`` counts it. A lookup that meets a single-bit error takes one extra cycle and never stalls the set beyond that. A word with a double-bit error may carry a wrong tag, so the line that it tracked and its holders are unknown. The lookup that meets it counts it in ``ECC_UNCORRECTABLE`` and rewrites the way, unless another request holds it, as a clean word in state U (state code 3): valid, with all 16 hosts as sharers, matching every line of its set. A U way stays until the filter is initialized after a core reset: it is never invalidated, evicted or allocated, and it counts in ``VALID_COUNT``. While a set holds a U way, every write to a line of the set sends BISnpInv to all 16 hosts before it commits, an own read sends BISnpInv to every host but the reader, and a shared read sends BISnpData to every host but the reader. A host read then needs no way of its own. A valid way of its own line, if there is one, is updated as usual. Every lookup that meets an uncorrectable word counts.
 
 ``ERR_INJECT`` flips one or two chosen bits of the next word that the slice writes to any way of its filter (for test).
 
@@ -544,4 +544,4 @@ The slice's ports are internal to the unit. Every slice port is registered insid
      - in, out
      - Ring flits from the previous node and to the next.
 
-A request wire (``cmt_req``, ``snp_req``, ``cpl_req``) comes from a register and stays high while the slice has an item that has not been granted. The top's grant register samples the requests at the end of cycle ``g`` and drives the grant in cycle ``g+1``, and the slice registers it at the end of ``g+1``. For BISnp and completions the slice loads its bus register at the end of ``g+2``. For a commit it presents the payload SRAM address of beat 0 at the end of ``g+2`` and of beat 1 at the end of ``g+3``, and loads its commit bus register with beat 0 at the end of ``g+3`` and beat 1 at the end of ``g+4``. No arbiter grants one slice in two consecutive cycles, and the commit arbiter grants at most once every two cycles, so a one-bit request that is one cycle stale never draws a grant for nothing.
+A request wire (``cmt_req``, ``snp_req``, ``cpl_req``) comes from a register and stays high while the slice has an item that has not been granted. The top's grant register samples the requests at the end of cycle ``g`` and drives the grant in cycle ``g+1``, and the slice registers it at the end of ``g+1``. For BISnp and completions the slice loads its bus register at the end of ``g+2``. For a commit it presents the payload SRAM address of beat 0 at the end of ``g+2`` and of beat 1 at the end of ``g+3``, and loads its commit bus register with beat 0 at the end of ``g+3`` and beat 1 at the end of ``g+4``. The slice learns of a grant only from its grant register, so a request seen by the top can be two cycles stale. No arbiter therefore grants a slice again within two cycles of a grant to it (at most once every three cycles), and the commit arbiter grants at most once every two cycles over all slices. A request never draws a grant for nothing.
