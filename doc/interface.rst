@@ -51,7 +51,7 @@ Every link is credit based. The receiver returns one credit, as a one-cycle puls
      - response, per lane
      - 4
 
-The unit spends credits that the memory port (``cmt_credit``, per beat), the BISnp receiver (``bisnp_credit``, per message) and the completion receiver (``cpl_credit``, per lane and completion) return. It sends nothing on a link before it has received a credit.
+The unit spends credits that the memory port (``cmt_credit``, per beat), the BISnp receiver (``bisnp_credit``, per message) and the completion receiver (``cpl_credit``, per lane and completion) return. It sends nothing on a link before it has received a credit. A partner never has more than 64 credits of one link or lane outstanding with the unit.
 
 Write requests
 ~~~~~~~~~~~~~~
@@ -356,7 +356,7 @@ All four are on ``ring_clk``. The ring is a chain of nodes: the top's own regist
    * - 7:0
      - Register address.
 
-The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data or the written data. The data flit of an error response is 0. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide.
+The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data or the written data. The data flit of an error response is 0. The hop field of a response carries no meaning. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide.
 
 A node performs the access in the core domain through a request and acknowledge handshake. The round trip of an access is about 10 ``ring_clk`` cycles plus one per node passed.
 
@@ -375,7 +375,7 @@ Top registers (hop 0)
    * - 0x00
      - ``BIST_CONTROL``
      - read, write
-     - Write bit 0 = 1: request a memory BIST run. Read: bit 0 running (from the request until the slices reopen), bit 1 done (the last run finished), bit 2 refused (the last request was refused), bit 3 failed (some macro failed in the last run). Bits 1 to 3 clear when a new request is taken.
+     - Write bit 0 = 1: request a memory BIST run. Read: bit 0 running (from the request until the slices reopen), bit 1 done (the last run finished), bit 2 refused (the last request was refused). Bits 1 and 2 clear when a new request is taken. The pass or fail result of each macro is read from the slices' ``BIST_RESULT``.
    * - 0x01
      - ``BIST_CYCLES``
      - read
