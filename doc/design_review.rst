@@ -29,7 +29,7 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - Writes W2 and W3 to line X wait behind W1, which is snooping. Each waits on the other, or both wake when W1 ends and W3 wins, so the older data reach memory last.
      - serious
      - Each request records one predecessor on its line and waits for that tracker alone.
-     - ``make model`` (protocol, three writes and a host read on one line), ``+test=collisions`` (order at the memory port)
+     - ``make -C model protocol_three_writes`` (protocol, three writes and a host read on one line, about 7 minutes), ``+test=collisions`` (order at the memory port)
      - planned
    * - 4
      - The completion and BISnp arbiters granted once every two cycles. Write completions alone fill that at 32 GB/s, so a producer and consumer stream runs at 16 GB/s.

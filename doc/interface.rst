@@ -149,7 +149,7 @@ BISnp
 
 One message goes to every host named in ``bisnp_hosts``. Each named host must answer with exactly one BIRsp carrying the message's BITag. The receiver may deliver the answers in any order, on any lanes, and with any delay.
 
-A tracker has at most one BISnp outstanding. Trackers 0 to 31 are write trackers, 32 to 39 read trackers.
+A tracker has at most one BISnp outstanding. Trackers 0 to 27 are write trackers (``TRACKERS`` is 28), 32 to 39 read trackers.
 
 The epoch is a 2-bit value. A core reset alone advances it by one. A core reset during which ``ring_rst_n`` is also low (a reset of the whole unit, as at power-up) sets it to 0, and the link partners must then be reset too. A BIRsp whose epoch differs from the current one is dropped and counted in ``STALE_RESPONSES``. A response delayed over four or more core resets is not caught.
 
@@ -237,7 +237,7 @@ Completions
      - in
      - One credit per lane.
 
-Lane 0 carries the completions of slices 0 to 3, lane 1 those of slices 4 to 7. Every write gets exactly one write-done completion, sent after beat 1 of its commit has left on ``cmt_``. Every host read gets exactly one read-tracked completion, sent after its filter update is done.
+Lane 0 carries the completions of slices 0 to 3, lane 1 those of slices 4 to 7. Every write gets exactly one write-done completion, sent after beat 1 of its commit has left on ``cmt_``. Every host read gets exactly one read-tracked completion, sent after its filter update is done. A BISnp for a line never leaves the unit before the read-tracked completion of an earlier host read of that line has left it. The switch must deliver a host's completions and BISnp in the order in which they leave the unit, because a host that receives a BISnpInv before the completion of its own read would answer RspI and then cache the line.
 
 Transactions
 ------------
@@ -434,7 +434,7 @@ Slice registers (hop 1 to 8)
    * - 0x07
      - ``TRACKER_LIMIT``
      - read, write
-     - Bits 5:0: write trackers in use, 1 to ``TRACKERS`` (32). Reset value 32. A written value outside that range is taken as 32. Lowering it does not free active trackers.
+     - Bits 5:0: write trackers in use, 1 to ``TRACKERS`` (28). Reset value 28. A written value outside that range is taken as 28. Lowering it does not free active trackers.
 
 Memory BIST
 -----------
