@@ -86,7 +86,9 @@
       "+test=bist",
       "+test=collisions",
       "+test=errors",
-      "+test=resets"
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -544,4 +544,4 @@ The slice's ports are internal to the unit. Every slice port is registered insid
      - in, out
      - Ring flits from the previous node and to the next.
 
-A request wire (``cmt_req``, ``snp_req``, ``cpl_req``) comes from a register and stays high while the slice has an item that has not been granted. The top's grant register samples the requests at the end of cycle ``g`` and drives the grant in cycle ``g+1``, and the slice registers it at the end of ``g+1``. For BISnp and completions the slice loads its bus register at the end of ``g+2``. For a commit it presents the payload SRAM address of beat 0 at the end of ``g+2`` and of beat 1 at the end of ``g+3``, and loads its commit bus register with beat 0 at the end of ``g+3`` and beat 1 at the end of ``g+4``. The slice learns of a grant only from its grant register, so a request seen by the top can be two cycles stale. No arbiter therefore grants a slice again within two cycles of a grant to it (at most once every three cycles), and the commit arbiter grants at most once every two cycles over all slices. A request never draws a grant for nothing.
+A request wire (``cmt_req``, ``snp_req``, ``cpl_req``) comes from a register and stays high while the slice has an item that has not been granted. The top's grant register samples the requests at the end of cycle ``g`` and drives the grant in cycle ``g+1``, and the slice registers it at the end of ``g+1``. For BISnp and completions the slice loads its bus register at the end of ``g+2``. For a commit it presents the payload SRAM address of beat 0 at the end of ``g+2`` and of beat 1 at the end of ``g+3``, and loads its commit bus register with beat 0 at the end of ``g+3`` and beat 1 at the end of ``g+4``. The slice lowers its request in the cycle after the grant pin rises, unless it has a second item, so the request that the top samples is at most one cycle stale. This use of the grant pin ahead of the request register is the one exception to the rule that every slice port is registered within one buffer of its pin. No arbiter grants one slice in two consecutive cycles, and the commit arbiter grants at most once every two cycles, so a request never draws a grant for nothing.

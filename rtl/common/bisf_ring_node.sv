@@ -54,11 +54,13 @@ module bisf_ring_node (
     .q     (ack_seen)
   );
 
+  // the core's reset level keeps being sampled through a ring reset, so the
+  // node knows the core's state in the first cycle after its own reset
   bisf_sync #(
     .STAGES (2)
   ) u_core_reset_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_running)
   );

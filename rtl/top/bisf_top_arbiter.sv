@@ -17,7 +17,6 @@ module bisf_top_arbiter #(
   logic         two_grants_q;
   logic         granted;
   logic [N-1:0] grant_q;
-  logic [N-1:0] grant_prev_q;
   logic [N-1:0] after_q;
   logic [N-1:0] after_grant;
   logic [N-1:0] after;
@@ -50,11 +49,10 @@ module bisf_top_arbiter #(
     end
   end
 
-  // a slice registers its grant before it can lower its request, so the
-  // request of a slice granted in either of the last two cycles is stale and
-  // that slice sits out; with ALTERNATE every grant is followed by an empty cycle
+  // the last winner's request is one cycle stale, so it sits out a cycle, and
+  // with ALTERNATE every grant is followed by an empty cycle
   assign allow    = granted ? two_grants_q && !ALTERNATE : one_grant_q;
-  assign eligible = allow ? request & ~grant_q & ~grant_prev_q : '0;
+  assign eligible = allow ? request & ~grant_q : '0;
 
   // round robin from the slice after the last winner
   always_comb begin
@@ -83,13 +81,11 @@ module bisf_top_arbiter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q      <= '0;
-      grant_prev_q <= '0;
-      after_q      <= '0;
+      grant_q <= '0;
+      after_q <= '0;
     end else begin
-      grant_q      <= pick;
-      grant_prev_q <= grant_q;
-      after_q      <= after;
+      grant_q <= pick;
+      after_q <= after;
     end
   end
 

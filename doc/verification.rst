@@ -1,0 +1,75 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``bisf_tb`` drives ``bisf_top`` at its ports only and checks every output against a transaction-level reference model of the interface specification. It is written from the specification alone. The simulator builds it with ``--binary --timing``, and each run is selected by plusargs. The files are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/bisf_tb_pkg.sv``
+     - Types, register addresses, the slice and set hashes, a seeded random source and the failure report
+   * - ``tb/bisf_ref_model.sv``
+     - Class ``bisf_ref_model``: the scoreboard, the host caches and the set of hosts that the filter may name for each line
+   * - ``tb/bisf_tb.sv``
+     - Clocks, resets, the link senders and receivers, the 16 host models, the ring master and the runs
+   * - ``tb/sram/*.sv``
+     - Simulation models of the three SRAM macros
+
+``clk`` runs at the period given by ``+period_ns``. ``ring_clk`` runs at 10 ns, offset by 3.3 ns from the core clock, and the reset run moves its phase by 0.37 ns for every access that it places a core reset in. ``+seed=N`` selects the random stream (default 1). Every run has a watchdog of 2,000,000 cycles and a progress limit on every wait. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason, followed by ``$error``.
+
+Link partners
+~~~~~~~~~~~~~
+
+The senders start with zero credits after every core reset and never send without one. A write's beat 1 follows beat 0 after zero to a few idle cycles, and carries random address, requester ID and tag, which the unit must ignore. Write masks are all ones, random or all zero. The receivers return their credits one per cycle once the unit has returned its first credit after a reset: 16 beats for the memory port, 16 messages for the BISnp receiver and 8 per completion lane. The memory port needs more than 8 beats, because its credit loop through the unit's commit arbiter spans 9 cycles. With 8 beats the workload run measured 28.4 GB/s, 8 beats in 9 cycles. Each freed entry is returned after a delay that a run may set, to apply back-pressure.
+
+Each of the 16 host models answers every BISnp that names it with one BIRsp carrying the message's BITag, on a free lane with a credit. It answers BISnpInv with RspI, and BISnpData with RspS or RspI as the run chooses (RspI when it has dropped the line). A run sets the answer delay, a range or the exact round trip of the workload, or holds a line's answers until it releases them. A host issues a shared or own read only when it has no read of the line outstanding, and may drop a clean line without telling the unit. Before every core reset the hosts drop every line, as the specification requires.
+
+Checks
+~~~~~~
+
+The scoreboard keeps every write from its beat 0 on ``wreq_`` and every host read from ``hrd_``. It checks the following.
+
+* Commits. Both beats leave in consecutive cycles with the same address, and beat 0 starts with two memory credits in hand. Data and masks equal those of the oldest outstanding write of the line, and a match with a younger write is reported as an order fault. Every write commits exactly once, and never before its beat 1 has arrived.
+* Coherence. At every commit no host that the model knows may cache the line. A host gets the line at its read-tracked completion and loses it when it sends RspI.
+* Completions. There is exactly one per write and per host read, on the lane of the line's row, with the right ID, tag and kind. A write done leaves only after beat 1 of the commit, and the read-tracked completions of one line keep their order on ``hrd_``.
+* Exclusivity. An own read is tracked only when no other host holds the line, and a shared read only when no other host holds it exclusive.
+* BISnp. The host vector is not zero, the tracker is a write tracker (0 to 27) or a read tracker (32 to 39), and the BITag carries the line's slice and the current epoch. A BITag has at most one BISnp outstanding. BISnpData comes only from a read tracker and names one owner, and a write tracker snoops only a line with an outstanding write. Every host named must be one that the filter may name: from its read-tracked completion until it answers a BISnpInv of the line, or a BISnpData with RspI, or until a write of the line commits. A host whose read of the line is still outstanding may not be named before that read's completion has left. After a double-bit error every host may be named for every line of the set.
+* Credits. The unit never holds more than 8 write, 4 host read and 4 BIRsp credits per lane outstanding, and returns all of them when idle. It never sends on ``cmt_``, ``bisnp_`` or ``cpl_`` without a credit.
+* Resets. No valid or credit output is high from the ninth cycle of a core reset until its end, and ``ring_out_valid`` stays low from the third ``ring_clk`` cycle of a ring reset until three cycles after it. The epoch is one higher after a core reset alone and 0 after one that overlaps a ring reset.
+* Ring responses. The data flit follows the header, and the header has the response kind and the request's address. An error response carries data 0, a write response echoes the written data, and exactly one response arrives per request.
+
+``+inject_bench_error`` flips one bit of the first expected commit data, so that the scoreboard's comparison is seen to fail.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What it checks
+     - Cases
+   * - ``+test=workload``
+     - Uncontended miss latency in every slice, which must be 11 cycles. Uniform random misses, sequential lines, a 4 KiB stride and a stream aimed at one slice, each at the full input rate. Then 800 random lines, each read by 1 to 16 hosts (own reads for some single sharers), are written once with every BISnp answered so that its last BIRsp comes exactly 249 cycles after it, while a host reads each line again as soon as its commit has left. Every BISnp must name exactly the line's sharers.
+     - Figures ``miss_latency_cycles``, ``miss_write_gbps``, ``seq_write_gbps``, ``stride4k_write_gbps``, ``one_slice_write_gbps``, ``snoop_write_gbps`` and ``snoop_round_trip_cycles`` (mean cycles from a BISnp to its last BIRsp). Review rows 4, 5, 6, 7, 9, 17, 19 and 23. This run is the activity for power.
+   * - ``+test=bist``
+     - A march over all 88 macros started from the ring. ``BIST_CYCLES`` read over the ring is the figure, and must be at least 5,120 and under 5,600. Every ``BIST_RESULT`` must be clear and L0 closed during the run. Starts are refused with a valid filter entry and with a write waiting for BIRsp, and the filter keeps its entries. Writes and host reads sent during a run, with a second request, are served only after the run and the filter initialization. A stream of host reads meets a start, and one more read is sent at the cycle where the hold closed. A core reset in mid-run clears the run, and the unit then works.
+     - Figures ``bist_cycles`` and ``bist_macros_passed``. ``model_bist_start_on_accepted_read``. Review rows 11 and 25.
+   * - ``+test=collisions``
+     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set, and a ninth read waits until one commits and takes its way without an eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line.
+     - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
+   * - ``+test=errors``
+     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (12), ``ECC_CORRECTED`` counts each, the next miss takes 11 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write.
+     - ``model_stale_birsp_after_reset``. Review rows 2, 24 and 26.
+   * - ``+test=resets``
+     - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards.
+     - Review row 12.
+   * - ``+test=random +seed=N``
+     - Shared and own reads, writes and silent drops on 32 lines, ten of them in one set, with answer delays from 0 to 300 cycles, back-pressure on every receiver and idle cycles between beats. An even seed also limits two slices to one to four write trackers.
+     - Full sets, evictions, same-line chains and tracker limits under random timing.
