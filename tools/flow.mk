@@ -1,0 +1,14 @@
+# the tools behind the generic steps of flow/flow.mk
+
+# synthesis: $(call synthesize,LEVEL,NETLIST,REPORT_FOLDER,SOURCES)
+synthesize = gatesyn --run-record $(3)/synth.run.json tools/synth_$(1).tcl $(2) $(3) $(4)
+
+# layout stages: $(call layout,SCRIPT) runs an OpenROAD Tcl script
+layout = laypnr -exit $(1)
+
+# messages of a layout log that stop the flow: a constraint that names nothing
+# and a supply pin left unconnected
+layout_log_check = tools/check_layout_log.sh
+
+# equivalence of a placed netlist with the RTL: $(call equivalence,LEVEL,NETLIST,SYNTH_FOLDER,SOURCES)
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
