@@ -1,0 +1,89 @@
+# layout flow of both levels; tools/flow.mk maps the steps onto the tools
+BUILD ?= build
+FLOW_BUILD := $(BUILD)/flow
+# the sources of a level, or the missing design file itself so that make names it
+design_files = $(shell python3 -c 'import json, os, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]) if os.path.exists(sys.argv[1]) else sys.argv[1])' designs/$(1).json)
+SLICE_FILES ?= $(call design_files,bisf_slice)
+TOP_FILES ?= $(call design_files,bisf_top)
+
+SLICE := $(FLOW_BUILD)/bisf_slice
+TOP := $(FLOW_BUILD)/bisf_top
+SLICE_ENV = DESIGN=bisf_slice RESULTS=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/bisf_slice.sdc SDC_MODE=func
+TOP_ENV = DESIGN=bisf_top RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/bisf_top.sdc SDC_MODE=func SLICE_VIEWS=$(SLICE)/views
+
+# one layout stage: script, results folder, environment and an optional log name
+define run_stage
+	mkdir -p $(2)
+	$(3) STAGE=$(1) $(call layout,flow/$(1).tcl) > $(2)/$(or $(4),$(1)).log 2>&1 || (tail -20 $(2)/$(or $(4),$(1)).log; exit 1)
+	$(layout_log_check) $(2)/$(or $(4),$(1)).log
+endef
+
+# record of each stage's figures for the run table
+define record_run
+	cat $(2)/$(1).figures >> $(FLOW_BUILD)/runs.txt
+endef
+
+# slice
+synth-slice: $(SLICE)/synth.v
+$(SLICE)/synth.v: $(SLICE_FILES) constraints/bisf_slice.sdc tools/synth_bisf_slice.tcl tools/synth_common.tcl
+	mkdir -p $(SLICE)/synth
+	SDC_MODE=func $(call synthesize,bisf_slice,$(SLICE)/synth.v,$(SLICE)/synth,$(SLICE_FILES)) > $(SLICE)/synth/synth.log 2>&1 || (tail -20 $(SLICE)/synth/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SLICE)/synth/synth.log
+
+floorplan-slice: $(SLICE)/2_4_scan.odb
+$(SLICE)/2_4_scan.odb: $(SLICE)/synth.v flow/load.tcl flow/settings_bisf_slice.tcl flow/floorplan.tcl flow/spine_order.tcl flow/spine_pins.tcl flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl
+	$(call run_stage,floorplan,$(SLICE),$(SLICE_ENV))
+	$(call run_stage,spine_pins,$(SLICE),$(SLICE_ENV))
+	$(call run_stage,pdn,$(SLICE),$(SLICE_ENV))
+	$(call run_stage,scan_swap,$(SLICE),$(SLICE_ENV))
+
+place-slice: $(SLICE)/3_place.def
+$(SLICE)/3_place.def: $(SLICE)/2_4_scan.odb flow/place.tcl flow/report.tcl
+	$(call run_stage,place,$(SLICE),$(SLICE_ENV))
+	$(call record_run,place,$(SLICE))
+	cat $(SLICE)/place.figures
+
+# abstract and timing views of the placed slice, one session for each corner
+views-slice: $(SLICE)/views/bisf_slice.lef
+$(SLICE)/views/bisf_slice.lef: $(SLICE)/3_place.def flow/views.tcl
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=slow,views_slow)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=fast,views_fast)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=typical,views_typical)
+
+equiv-slice: $(SLICE)/3_place.def
+	$(call equivalence,bisf_slice,$(SLICE)/3_place.v,$(SLICE)/synth,$(SLICE_FILES))
+
+check-floorplan-slice: $(SLICE)/3_place.def
+	DEF=$(SLICE)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# top, with the slice as a placed block
+synth-top: $(TOP)/synth.v
+$(TOP)/synth.v: $(TOP_FILES) constraints/bisf_top.sdc tools/synth_bisf_top.tcl tools/synth_common.tcl $(SLICE)/views/bisf_slice.lef
+	mkdir -p $(TOP)/synth
+	SDC_MODE=func SLICE_LIB=$(SLICE)/views/bisf_slice_slow.lib $(call synthesize,bisf_top,$(TOP)/synth.v,$(TOP)/synth,$(TOP_FILES)) > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(TOP)/synth/synth.log
+
+floorplan-top: $(TOP)/2_4_scan.odb
+$(TOP)/2_4_scan.odb: $(TOP)/synth.v flow/load.tcl flow/settings_bisf_top.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/spine_order.tcl
+	$(call run_stage,top_floorplan,$(TOP),$(TOP_ENV))
+	$(call run_stage,top_pins,$(TOP),$(TOP_ENV))
+	$(call run_stage,top_pdn,$(TOP),$(TOP_ENV))
+	$(call run_stage,scan_swap,$(TOP),$(TOP_ENV))
+
+place-top: $(TOP)/3_place.def
+$(TOP)/3_place.def: $(TOP)/2_4_scan.odb flow/place.tcl flow/report.tcl
+	$(call run_stage,place,$(TOP),$(TOP_ENV))
+	$(call record_run,place,$(TOP))
+	cat $(TOP)/place.figures
+
+# continuous integration
+ci-place: place-slice
+ci-equiv: equiv-slice
+ci-floorplan: check-floorplan-slice
+	tests/cases/floorplan_turned_way.sh $(SLICE)/3_place.def
+ci-early-slice: $(SLICE)/3_place.def
+	signoff run signoff/bisf_slice.toml --early $(SLICE)/3_place.def
+ci-early-top: $(TOP)/synth.v
+	signoff run signoff/bisf_top.toml --early $(TOP)/synth.v
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice equiv-slice check-floorplan-slice synth-top floorplan-top place-top ci-place ci-equiv ci-floorplan ci-early-slice ci-early-top

@@ -1,0 +1,61 @@
+# libraries
+set vts {RVT LVT}
+set macro_masters {}
+set slice_views $::env(SLICE_VIEWS)
+set block_lefs [list $slice_views/bisf_slice.lef]
+set block_libs [dict create slow $slice_views/bisf_slice_slow.lib fast $slice_views/bisf_slice_fast.lib \
+  typical $slice_views/bisf_slice_typical.lib]
+
+# floorplan
+# the west band holds ingress, egress, arbiters and the BIST controller, about
+# 2,400 um2 of cells with the port buffers, at 45% or less; the spine carries
+# about 1,500 signals at 22 tracks per um on M4 and M6, which needs 68 um, and
+# rows for the spine cells
+set slice_master bisf_slice
+set west_band 42.0
+set spine_height 80.0
+set slice_channel 10.0
+set slice_halo 1.08
+set core_margin {0.54 0.54 0.216 0.216}
+
+# west edge pins, south to north; the core clock sits between the commit and
+# write request groups, at the middle of the edge
+set pin_layers {M4 M6}
+set pin_end_gap 2.0
+set west_order {
+  scan_in* scan_out* scan_en test_mode
+  ring_rst_n ring_clk ring_in_* ring_out_*
+  hrd_* birsp_*
+  cmt_*
+  clk
+  rst_n wreq_*
+  bisnp_* cpl_*
+}
+
+# power grid
+set rail_layers {M1 M2}
+set supply_pin_layer M9
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 8
+set scan_balance 0.10
+
+# placement
+set place_density 0.55
+# the spine buses are planned on M6 (about 360 ps over 700 um at the slow
+# corner), so the placement estimate takes M6 wires in place of the kit's mean
+set estimate_signal_layer M6
+
+# top grid straps: layer width spacing pitch offset; M9 lies under the bump
+# columns (VDD at x = 25 + 50 i um, VSS 25 um further east)
+set top_straps {
+  M5 0.12 0.072 10.8 2.0
+  M6 0.288 0.096 21.6 5.0
+  M7 0.544 0.256 10.8 1.0
+  M8 1.6 8.4 20.0 2.0
+  M9 4.0 21.0 50.0 22.784
+}

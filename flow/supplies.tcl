@@ -1,0 +1,4 @@
+# supply nets of every cell, run again after cells are added
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect

@@ -1,0 +1,30 @@
+# top grid: rails on M1 and M2, straps M5 to M9, slices joined at their M6 pins
+source flow/load.tcl
+set results $::env(RESULTS)
+read_db $results/2_2_pins.odb
+
+source flow/supplies.tcl
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $supply_pin_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
+foreach {layer width spacing pitch offset} $top_straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -starts_with POWER
+}
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays between M6 and M7 break the cut spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# the default via arrays between M8 and M9 break the deck's rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# each slice's M6 supply pins meet the M7 straps above them
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo $slice_halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+write_db $results/2_3_grid.odb
