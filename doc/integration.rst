@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bisf_top`` is handed to chip integration as one hard block of 745 x 340 um that contains its eight ``bisf_slice`` instances. Every external port is on its west edge, with the clock pin at the middle of that edge. Signals use metal up to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are given in the interface specification, and the floorplan and its derivation in the design plan.
+``bisf_top`` is handed to chip integration as one hard block of 815.3 x 366.4 um that contains its eight ``bisf_slice`` instances. Every external port is on its west edge, with the clock pin at the middle of that edge. Signals use metal up to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are given in the interface specification, and the floorplan and its derivation in the design plan.
 
 Hand-off views
 --------------

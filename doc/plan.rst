@@ -93,7 +93,7 @@ The trackers keep their control state in flops.
      - Count
      - Fields
    * - Write
-     - ``TRACKERS`` (planned 32, at least 28)
+     - ``TRACKERS`` (28, in the range 28 to 32)
      - line address 45:3, state, held (set, way), pending host vector, predecessor index, place in the arrival order
    * - Read
      - 8
@@ -272,7 +272,7 @@ The ingress is in order, so a slice that runs out of trackers stops every slice.
    * - 32
      - 0.03%
 
-Keeping blocking under 0.5% needs at least 28 trackers per slice. ``TRACKERS`` may therefore be set from 28 to 32, and the plan uses 32. Values from 20 to 27 are inside the range that the requirements accept but miss the snooped rate on uniform random lines.
+Keeping blocking under 0.5% needs at least 28 trackers per slice. ``TRACKERS`` may therefore be set from 28 to 32. The design uses 28, which brings the slice nearest its planned size (see Floorplan). Values from 20 to 27 are inside the range that the requirements accept but miss the snooped rate on uniform random lines.
 
 The eight read trackers bound the reads that need a snoop. A host read that evicts, or that snoops an owner, holds its tracker for about 270 cycles, so one slice completes at most about 8 / 270 such reads per cycle. Reads that hit, or that allocate an invalid way, hold a tracker for about 10 cycles.
 
@@ -372,6 +372,8 @@ The width is set by the way row. The eight way SRAMs (16.72 x 42 um, pins on the
 
 The height follows from 53% utilization, counted as cell and macro area over the outline. For 4,240 um2 of cells, (4,240 + 7,310) / 0.53 = 21,793 um2, and 21,793 / 168.26 = 129.5 um, which rounds up to 480 rows of 0.27 um, 129.6 um. The outline is 168.26 x 129.6 um, 1.30:1, with the long edge on the spine. It is recomputed the same way from the cell area of the first synthesis. At 4,700 um2 it would be 134.7 um high (1.25:1). Outside the macros the cells fill about 29% of the area, which leaves room for the wide buses.
 
+The first synthesis of the RTL gave 45,324 cells with ``TRACKERS`` at 32 and 42,961 cells (9,070 registers) at 28, about 6,760 um2 of cells in the synthesis that fixed the outline. The planned size of a slice is corrected to about 43,000 cells. Most of the difference from the estimate comes from features that the estimate left out: the eight-lane BIRsp collection with its per-response checks (about 14,000 cells), the request queue of 8 x 361 bits in flops, and the per-entry compares of 36 trackers. With 6,760 um2 of cells, the width rule above would give (6,760 + 7,310) / 0.53 / 168.26 = 157.8 um of height, 1.07:1. The outline instead keeps the specification's 1.3:1 at 53%: 26,547 um2 at 1.3:1 is 185.8 x 143.1 um. The way row, 168.26 um wide, is centred on the far edge with about 8.8 um spare at each end.
+
 Macro placement:
 
 * The way row lies against the far edge. Pair p (0 to 3) starts at x = 1 + 41.94 p um. Macro origins are placed on the M4 track pitch (0.048 um), so that their pins meet the tracks. A pair's collars, tag compares and syndrome trees sit in its channel, about 130 um2 of cells in 294 um2. The hit select and L3 sit in the middle of the slice below the row.
@@ -385,13 +387,13 @@ The critical path is the L2 read, compare and select. The SRAM's read takes 218 
 Top
 ~~~
 
-The top is 745 x 340 um.
+The top is 815.3 x 366.4 um with the slice outline of the first synthesis (745 x 340 um with the estimated one).
 
 * The north row holds ``u_slice_0`` to ``u_slice_3``, west to east, placed R0 with the spine edge down. The south row holds ``u_slice_4`` to ``u_slice_7``, east to west, placed MX. MX keeps the west-to-east order of the pins, so one spine order serves both rows.
 * The channels between slices are 10 um and hold no cells.
 * The west band holds the ingress, egress, arbiters, the BIST controller and the ring master, and carries every external port on the west edge. The clock pin is at the middle of the west edge.
 
-Width: 4 x 168.26 + 3 x 10 = 703.04 um for the rows, plus a west band of 41.96 um, gives 745.0 um. Height: 2 x 129.6 = 259.2 um for the rows, plus 80.8 um of spine, gives 340.0 um. About 1,110 external ports enter on the west edge. On M4 at one pin per two tracks (0.096 um) they take about 107 um of its 340 um.
+Width: 4 x 168.26 + 3 x 10 = 703.04 um for the rows, plus a west band of 41.96 um, gives 745.0 um. Height: 2 x 129.6 = 259.2 um for the rows, plus 80.8 um of spine, gives 340.0 um. With the slice outline of the first synthesis (185.8 x 143.1 um), the same rule gives 4 x 185.8 + 3 x 10 + 42 = 815.3 um and 2 x 143.1 + 80.2 = 366.4 um. About 1,110 external ports enter on the west edge. On M4 at one pin per two tracks (0.096 um) they take about 107 um of its 340 um.
 
 At the west end about 1,600 signals run along the spine.
 

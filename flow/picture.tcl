@@ -18,7 +18,7 @@ foreach lef [expr {[info exists block_lefs] ? $block_lefs : {}}] {
 read_def $::env(DEF)
 
 # cells and macros only: no rows, supply nets or signal nets
-save_image -resolution 0.2 \
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

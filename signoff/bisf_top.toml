@@ -35,6 +35,12 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 name = "fakeram_32x46"
 model = ["tb/sram/fakeram_32x46.sv"]
 
+# the hardened slice, placed eight times
+[[macro]]
+name = "bisf_slice"
+lef = "build/flow/bisf_slice/views/bisf_slice.lef"
+lib = { slow = "build/flow/bisf_slice/views/bisf_slice_slow.lib", fast = "build/flow/bisf_slice/views/bisf_slice_fast.lib", typical = "build/flow/bisf_slice/views/bisf_slice_typical.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

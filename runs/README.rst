@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run below was made from the commit named in its record. Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func``, with ideal clocks before the clock tree, 5% OCV and 10% on the SRAMs' typical-only views, and rests on those typical SRAM views, so it is an estimate. Overflow and DRC counts need routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - synth-1
+     - slice, ``TRACKERS`` 32
+     - synthesis
+     - -0.246 (ideal, unrepaired)
+     - -25.4
+     - not run
+     - not run
+     - not run
+     - 6,594
+     - 45,324
+   * - synth-2
+     - slice, ``TRACKERS`` 28
+     - synthesis
+     - -0.188 (ideal, unrepaired)
+     - -11.1
+     - not run
+     - not run
+     - not run
+     - 6,274
+     - 42,961
+   * - place-1
+     - slice
+     - detailed placement
+     - +0.055
+     - 0.000
+     - -0.008 (fast)
+     - not run
+     - not run
+     - 7,411
+     - 42,945 (46,791 with taps)
+   * - synth-3
+     - top, slice as a view
+     - synthesis
+     - -0.653 (ideal, unrepaired)
+     - -257
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 10,735
+   * - place-2
+     - top
+     - detailed placement
+     - -0.033
+     - -0.136
+     - +0.019 (fast)
+     - not run
+     - not run
+     - 3,845
+     - 19,030 (26,924 with taps)
+
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-2.
