@@ -42,6 +42,7 @@ The scoreboard keeps every write from its beat 0 on ``wreq_`` and every host rea
 * Credits. The unit never holds more than 8 write, 4 host read and 4 BIRsp credits per lane outstanding, and returns all of them when idle. It never sends on ``cmt_``, ``bisnp_`` or ``cpl_`` without a credit.
 * Resets. No valid or credit output is high from the ninth cycle of a core reset until its end, and ``ring_out_valid`` stays low from the third ``ring_clk`` cycle of a ring reset until three cycles after it. The epoch is one higher after a core reset alone and 0 after one that overlaps a ring reset.
 * Ring responses. The data flit follows the header, and the header has the response kind and the request's address. An error response carries data 0, a write response echoes the written data, and exactly one response arrives per request.
+* Error counters. After the workload and at the end of the errors run, ``STALE_RESPONSES`` and the ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``PROTOCOL_ERRORS`` of every slice equal the errors that the run caused since the last core reset, which is zero unless it injected them.
 
 ``+inject_bench_error`` flips one bit of the first expected commit data, so that the scoreboard's comparison is seen to fail.
 
@@ -56,16 +57,16 @@ Runs
      - What it checks
      - Cases
    * - ``+test=workload``
-     - Uncontended miss latency in every slice, which must be 11 cycles. Uniform random misses, sequential lines, a 4 KiB stride and a stream aimed at one slice, each at the full input rate. Then 800 random lines, each read by 1 to 16 hosts (own reads for some single sharers), are written once with every BISnp answered so that its last BIRsp comes exactly 249 cycles after it, while a host reads each line again as soon as its commit has left. Every BISnp must name exactly the line's sharers.
+     - Uncontended miss latency in every slice, which must be 11 cycles. Uniform random misses, sequential lines, a 4 KiB stride and a stream aimed at one slice, each at the full input rate. Then 800 random lines, each read by 1 to 16 hosts (own reads for some single sharers), are written once with every BISnp answered so that its last BIRsp comes exactly 249 cycles after it, while a host reads each line again as soon as its commit has left. Every BISnp must name exactly the line's sharers. Every error counter of the unit must then read zero.
      - Figures ``miss_latency_cycles``, ``miss_write_gbps``, ``seq_write_gbps``, ``stride4k_write_gbps``, ``one_slice_write_gbps``, ``snoop_write_gbps`` and ``snoop_round_trip_cycles`` (mean cycles from a BISnp to its last BIRsp). Review rows 4, 5, 6, 7, 9, 17, 19 and 23. This run is the activity for power.
    * - ``+test=bist``
      - A march over all 88 macros started from the ring. ``BIST_CYCLES`` read over the ring is the figure, and must be at least 5,120 and under 5,600. Every ``BIST_RESULT`` must be clear and L0 closed during the run. Starts are refused with a valid filter entry and with a write waiting for BIRsp, and the filter keeps its entries. Writes and host reads sent during a run, with a second request, are served only after the run and the filter initialization. A stream of host reads meets a start, and one more read is sent at the cycle where the hold closed. A core reset in mid-run clears the run, and the unit then works.
      - Figures ``bist_cycles`` and ``bist_macros_passed``. ``model_bist_start_on_accepted_read``. Review rows 11 and 25.
    * - ``+test=collisions``
-     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set, and a ninth read waits until one commits and takes its way without an eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line.
+     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set, and a ninth read waits until one commits and takes its way without an eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain.
      - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
    * - ``+test=errors``
-     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (12), ``ECC_CORRECTED`` counts each, the next miss takes 11 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write.
+     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (12), ``ECC_CORRECTED`` counts each, the next miss takes 11 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. Every error counter is then checked.
      - ``model_stale_birsp_after_reset``. Review rows 2, 24 and 26.
    * - ``+test=resets``
      - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards.

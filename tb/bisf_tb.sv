@@ -198,6 +198,12 @@ module bisf_tb;
   longint first_write_cycle = -1;
   longint first_read_cycle = -1;
 
+  // error counts that the run has caused since the last core reset
+  int expected_corrected[SLICES] = '{default: 0};
+  int expected_uncorrectable[SLICES] = '{default: 0};
+  int expected_protocol[SLICES] = '{default: 0};
+  int expected_stale = '0;
+
   // receivers: 0 memory port, 1 BISnp, 2 and 3 completion lanes
   int receiver_initial[4] = '{default: 0};
   int receiver_delay_min[4] = '{default: 0};
@@ -356,6 +362,12 @@ module bisf_tb;
         answer_queue.delete();
         answers_driven.delete();
         raw_queue.delete();
+        for (int i = 0; i < SLICES; i++) begin
+          expected_corrected[i] = 0;
+          expected_uncorrectable[i] = 0;
+          expected_protocol[i] = 0;
+        end
+        expected_stale = 0;
       end
       if (!ring_rst_n) begin
         reset_with_ring = 1'b1;
@@ -708,6 +720,16 @@ module bisf_tb;
     birsp_credits[lane]--;
   endfunction
 
+  // a run may fix the answer to BISnpData for a line, else it is drawn
+  bit keep_choice[line_t];
+
+  function automatic bit answer_keeps(answer_t a);
+    if (keep_choice.exists(a.addr)) begin
+      return keep_choice[a.addr] && model.snoop_is_data(a.bitag) && model.host_caches(a.host, a.addr);
+    end
+    return model.host_keeps(a.bitag, a.host, keep_percent);
+  endfunction
+
   function automatic void decide_responses();
     bit [7:0] used;
     int lane;
@@ -747,7 +769,7 @@ module bisf_tb;
       end
       a = answer_queue.pop_front();
       used[lane] = 1'b1;
-      a.keep = a.force_rsps ? 1'b0 : model.host_keeps(a.bitag, a.host, keep_percent);
+      a.keep = a.force_rsps ? 1'b0 : answer_keeps(a);
       put_lane(lane, a.force_rsps ? 1'b1 : a.keep, a.host, a.bitag);
       answers_driven.push_back(a);
       if (a.duplicate) begin
@@ -958,6 +980,16 @@ module bisf_tb;
     end
     if (data != 0 && !write) begin
       fail($sformatf("%s: error response carries data %04h", what, data));
+    end
+  endtask
+
+  // every error counter of the unit against the errors that the run caused
+  task automatic check_error_counters(string what);
+    expect_reg(0, REG_STALE_RESPONSES, 16'(expected_stale), {what, ": STALE_RESPONSES"});
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(s + 1, REG_ECC_CORRECTED, 16'(expected_corrected[s]), $sformatf("%s: ECC_CORRECTED of slice %0d", what, s));
+      expect_reg(s + 1, REG_ECC_UNCORRECTABLE, 16'(expected_uncorrectable[s]), $sformatf("%s: ECC_UNCORRECTABLE of slice %0d", what, s));
+      expect_reg(s + 1, REG_PROTOCOL_ERRORS, 16'(expected_protocol[s]), $sformatf("%s: PROTOCOL_ERRORS of slice %0d", what, s));
     end
   endtask
 
@@ -1401,6 +1433,7 @@ module bisf_tb;
     wait_quiet(60000);
     consumer_on = 1'b0;
     answer_exact = 1'b0;
+    check_error_counters("after the workload");
     rate = window_rate(20, 95);
     round_trip = model.round_trip_sum / real'(model.round_trip_count);
     $display("FIGURE snoop_write_gbps %0.3f", rate);
@@ -2226,6 +2259,153 @@ module bisf_tb;
     end
   endtask
 
+  // a line of the slice in a set that no other line of the group uses
+  bit [255:0] used_sets[SLICES];
+
+  function automatic line_t fresh_line(int slice);
+    int set;
+    set = random_range(0, 255);
+    while (used_sets[slice][set]) begin
+      set = (set + 1) % 256;
+    end
+    used_sets[slice][set] = 1'b1;
+    return make_line(slice, set, 35'(random64()));
+  endfunction
+
+  task automatic wait_bisnp_count(int count, string what, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (model.bisnp_log.size() < count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d BISnp within %0d cycles, expected %0d", what, model.bisnp_log.size(), limit, count));
+      end
+    end
+  endtask
+
+  // every write tracker that a slice allows waits for BIRsp at once, even slices at a limit of 23, and the
+  // answers come back youngest first while writes with a predecessor wait for the trackers that free up
+  localparam int FILL_LIMIT = 23;
+
+  task automatic collide_tracker_fill();
+    line_t lines[SLICES][$];
+    int limit[SLICES];
+    int total;
+    int mark;
+    logic [15:0] status;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      limit[s] = (s % 2 == 0) ? FILL_LIMIT : TRACKERS;
+      total += limit[s];
+      if (limit[s] != TRACKERS) begin
+        reg_write(s + 1, REG_TRACKER_LIMIT, 16'(limit[s]));
+      end
+      used_sets[s] = '0;
+      for (int i = 0; i < limit[s]; i++) begin
+        lines[s].push_back(fresh_line(s));
+        send_read(1'b0, (i + s) % HOSTS, lines[s][i]);
+      end
+    end
+    wait_quiet();
+
+    hold_answers = 1'b1;
+    mark = model.bisnp_log.size();
+    for (int i = 0; i < TRACKERS; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (i < limit[s]) begin
+          send_write(lines[s][i], 0);
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      send_write(lines[s][0], 0);
+      send_write(lines[s][1], 0);
+    end
+    wait_bisnp_count(mark + total, "writes that fill every tracker");
+    hold_answers = 1'b0;
+    wait_cycles(100);
+    if (model.bisnp_log.size() != mark + total) begin
+      fail($sformatf("%0d BISnp with every write tracker in use, expected %0d", model.bisnp_log.size() - mark, total));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(s + 1, REG_SLICE_STATUS, status);
+      if (int'(status[15:8]) != limit[s]) begin
+        fail($sformatf("SLICE_STATUS of slice %0d reads %04h with a limit of %0d write trackers all in use", s, status, limit[s]));
+      end
+    end
+
+    for (int i = TRACKERS - 1; i >= 0; i--) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (i < limit[s]) begin
+          release_answers(lines[s][i], 1'b0);
+        end
+      end
+      wait_cycles(30);
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < limit[s]; i++) begin
+        model.expect_bisnp(mark, lines[s][i], 1'b0, 16'(1) << ((i + s) % HOSTS), 1'b0, $sformatf("write %0d of a full tracker table in slice %0d", i, s));
+      end
+      if (limit[s] != TRACKERS) begin
+        reg_write(s + 1, REG_TRACKER_LIMIT, 16'(TRACKERS));
+      end
+    end
+  endtask
+
+  // every read tracker of every slice sends BISnpData to an owner at once, and every second owner keeps
+  // a shared copy
+  task automatic collide_read_fill();
+    line_t lines[SLICES][8];
+    int owner[SLICES][8];
+    int reader[SLICES][8];
+    int mark;
+    for (int s = 0; s < SLICES; s++) begin
+      used_sets[s] = '0;
+      for (int k = 0; k < 8; k++) begin
+        lines[s][k] = fresh_line(s);
+        owner[s][k] = (s + 4 * k) % HOSTS;
+        reader[s][k] = (owner[s][k] + 1 + k) % HOSTS;
+        send_read(1'b1, owner[s][k], lines[s][k]);
+      end
+    end
+    wait_quiet();
+
+    hold_answers = 1'b1;
+    mark = model.bisnp_log.size();
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send_read(1'b0, reader[s][k], lines[s][k]);
+      end
+    end
+    wait_bisnp_count(mark + 8 * SLICES, "shared reads of lines owned E");
+    hold_answers = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        model.expect_bisnp(mark, lines[s][k], 1'b1, 16'(1) << owner[s][k], 1'b1, $sformatf("shared read %0d of a line owned E in slice %0d", k, s));
+        keep_choice[lines[s][k]] = 1'(k % 2);
+      end
+    end
+    release_answers('0, 1'b1);
+    wait_quiet();
+    keep_choice.delete();
+
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        send_write(lines[s][k], 0);
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        model.expect_bisnp(mark, lines[s][k], 1'b0, (16'(1) << reader[s][k]) | ((k % 2 == 1) ? 16'(1) << owner[s][k] : 16'h0), 1'b0,
+                           $sformatf("a write after BISnpData answered Rsp%s in slice %0d", (k % 2 == 1) ? "S" : "I", s));
+      end
+    end
+  endtask
+
   task automatic test_collisions();
     start_unit();
     collide_late_beat1();
@@ -2239,6 +2419,8 @@ module bisf_tb;
     model_read_overtakes_write_at_l0();
     model_same_set_back_to_back();
     model_line_order_after_wake();
+    collide_tracker_fill();
+    collide_read_fill();
     expect_reg(0, REG_STALE_RESPONSES, 16'h0, "STALE_RESPONSES after the collisions");
     for (int s = 0; s < SLICES; s++) begin
       expect_reg(s + 1, REG_PROTOCOL_ERRORS, 16'h0, "PROTOCOL_ERRORS after the collisions");
@@ -2282,6 +2464,7 @@ module bisf_tb;
       if (latency != MISS_LATENCY + 1) begin
         fail($sformatf("a miss that met a single-bit error (bit %0d) left after %0d cycles, expected %0d", index, latency, MISS_LATENCY + 1));
       end
+      expected_corrected[3]++;
       expect_reg(4, REG_ECC_CORRECTED, 16'(k), "ECC_CORRECTED");
       timed_write(y, latency);
       if (latency != MISS_LATENCY) begin
@@ -2322,6 +2505,7 @@ module bisf_tb;
     send_write(x, 0);
     wait_quiet();
     model.expect_bisnp(mark, x, 1'b0, 16'hffff, 1'b0, "a write that meets a double-bit error");
+    expected_uncorrectable[3]++;
     expect_reg(4, REG_ECC_UNCORRECTABLE, 16'h1, "ECC_UNCORRECTABLE");
     expect_reg(4, REG_ECC_CORRECTED, 16'h4, "ECC_CORRECTED after a double-bit error");
     mark = model.bisnp_log.size();
@@ -2364,6 +2548,7 @@ module bisf_tb;
     raw_queue.push_back('{bitag: {2'(model.epoch), 3'd5, 6'd7}, host: 3, opcode: 1'b0, lane: -1});
     raw_queue.push_back('{bitag: {2'(model.epoch), 3'd5, 6'd38}, host: 4, opcode: 1'b1, lane: 6});
     count += 2;
+    expected_protocol[5] += 2;
     wait_cycles(20);
     expect_reg(6, REG_PROTOCOL_ERRORS, 16'(count), "PROTOCOL_ERRORS after responses to idle trackers");
 
@@ -2387,6 +2572,7 @@ module bisf_tb;
     raw_queue.push_back('{bitag: model.bisnp_log[mark].bitag, host: 9, opcode: 1'b0, lane: -1});
     raw_queue.push_back('{bitag: model.bisnp_log[mark].bitag ^ 11'h001, host: 1, opcode: 1'b0, lane: -1});
     count += 2;
+    expected_protocol[5] += 2;
     commit_mark = model.commit_log.size();
     wait_cycles(200);
     if (model.commit_cycle(commit_mark, x) >= 0) begin
@@ -2408,6 +2594,7 @@ module bisf_tb;
     mark_answers(x, 1'b1, 1'b0);
     release_answers(x, 1'b0);
     count++;
+    expected_protocol[5]++;
     wait_quiet();
     expect_reg(6, REG_PROTOCOL_ERRORS, 16'(count), "PROTOCOL_ERRORS after a duplicate BIRsp");
 
@@ -2423,6 +2610,7 @@ module bisf_tb;
     mark_answers(x, 1'b0, 1'b1);
     release_answers(x, 1'b0);
     count++;
+    expected_protocol[5]++;
     wait_quiet();
     expect_reg(6, REG_PROTOCOL_ERRORS, 16'(count), "PROTOCOL_ERRORS after RspS to BISnpInv");
     expect_reg(6, REG_VALID_COUNT, valid_before, "VALID_COUNT after the protocol errors");
@@ -2433,6 +2621,18 @@ module bisf_tb;
         expect_reg(s + 1, REG_PROTOCOL_ERRORS, 16'h0, "PROTOCOL_ERRORS of another slice");
       end
     end
+    short_traffic(10, 4);
+  endtask
+
+  // eight responses to trackers that wait for nothing, one on each lane in one cycle, for every slice
+  task automatic errors_protocol_lanes();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        raw_queue.push_back('{bitag: {2'(model.epoch), 3'(s), 6'(8 * lane + s)}, host: (s + 3 * lane) % HOSTS, opcode: 1'(lane), lane: lane});
+      end
+      expected_protocol[s] += LANES;
+    end
+    wait_cycles(60);
     short_traffic(10, 4);
   endtask
 
@@ -2514,11 +2714,119 @@ module bisf_tb;
     hold_answers = 1'b0;
     raw_queue.push_back('{bitag: old_tag, host: 5, opcode: 1'b0, lane: -1});
     raw_queue.push_back('{bitag: {old_tag[10:9], new_tag[8:0]}, host: 5, opcode: 1'b0, lane: -1});
+    expected_stale += 2;
     wait_cycles(200);
     expect_reg(0, REG_STALE_RESPONSES, 16'h2, "STALE_RESPONSES");
     expect_reg(7, REG_PROTOCOL_ERRORS, 16'h0, "PROTOCOL_ERRORS after stale responses");
+
+    // one stale response on every lane in one cycle
+    for (int lane = 0; lane < LANES; lane++) begin
+      raw_queue.push_back('{bitag: {old_tag[10:9], 3'(lane), 6'(5 * lane)}, host: lane, opcode: 1'(lane), lane: lane});
+    end
+    expected_stale += LANES;
+    wait_cycles(40);
+    expect_reg(0, REG_STALE_RESPONSES, 16'(expected_stale), "STALE_RESPONSES after one on every lane");
     release_answers(x, 1'b0);
     wait_quiet();
+  endtask
+
+  // single-bit errors walk through the code word in steps of five from the slice number, so the slices
+  // together flip every one of the 60 coded bits, and each slice ends with a flip in the uncoded bits
+  localparam int SWEEP_ROUNDS = 13;
+
+  task automatic errors_ecc_sweep();
+    line_t x[SLICES];
+    line_t y[SLICES];
+    line_t w[SLICES];
+    int position[SLICES];
+    int reader[SLICES];
+    int other[SLICES];
+    int third[SLICES];
+    bit ahead;
+    int mark;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      ahead = (round % 2 == 0);
+      for (int s = 0; s < SLICES; s++) begin
+        position[s] = (round < SWEEP_ROUNDS - 1) ? s + 5 * round : 60 + s % 4;
+        if (round < SWEEP_ROUNDS - 1 && position[s] >= 60) begin
+          position[s] = -1;
+        end
+        used_sets[s] = '0;
+        x[s] = fresh_line(s);
+        y[s] = fresh_line(s);
+        w[s] = ahead ? make_line(s, int'(set_of(y[s])), 35'(random64())) : fresh_line(s);
+        reader[s] = (round + 2 * s) % HOSTS;
+        other[s] = (reader[s] + 5) % HOSTS;
+        third[s] = (reader[s] + 9) % HOSTS;
+      end
+
+      // line w takes the first way of the set of y, so that the read of y decided just ahead of the correction takes the second
+      if (ahead) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (position[s] >= 0) begin
+            send_read(1'b0, third[s], w[s]);
+          end
+        end
+        wait_quiet();
+      end
+
+      // the entry of line x takes the flip
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          reg_write(s + 1, REG_ERR_INJECT, inject_value(position[s], 0, 1'b0));
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          send_read(1'b0, reader[s], x[s]);
+        end
+      end
+      wait_quiet();
+
+      // the lookup that meets the flip comes right behind a read, or right ahead of two reads
+      mark = model.bisnp_log.size();
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          if (ahead) begin
+            send_read(1'b0, other[s], y[s]);
+            wait_cycles(1);
+            send_write(x[s], 0);
+          end else begin
+            send_write(x[s], 0);
+            wait_cycles(1);
+            send_read(1'b0, other[s], y[s]);
+            wait_cycles(1);
+            send_read(1'b0, third[s], w[s]);
+          end
+          wait_cycles(12);
+        end
+      end
+      wait_quiet();
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          model.expect_bisnp(mark, x[s], 1'b0, 16'(1) << reader[s], 1'b0, $sformatf("a write that met a flip of bit %0d in slice %0d", position[s], s));
+          if (position[s] < 60) begin
+            expected_corrected[s]++;
+          end
+        end
+      end
+
+      // the entries written around the correction hold their hosts
+      mark = model.bisnp_log.size();
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          send_write(y[s], 0);
+          send_write(w[s], 0);
+        end
+      end
+      wait_quiet();
+      for (int s = 0; s < SLICES; s++) begin
+        if (position[s] >= 0) begin
+          model.expect_bisnp(mark, y[s], 1'b0, 16'(1) << other[s], 1'b0, $sformatf("a write to a line read beside a correction in slice %0d", s));
+          model.expect_bisnp(mark, w[s], 1'b0, 16'(1) << third[s], 1'b0, $sformatf("a write to a line read beside a correction in slice %0d", s));
+        end
+      end
+    end
   endtask
 
   task automatic test_errors();
@@ -2528,7 +2836,9 @@ module bisf_tb;
     errors_protocol();
     errors_ring();
     errors_stale();
-    short_traffic(10, 4);
+    errors_protocol_lanes();
+    errors_ecc_sweep();
+    check_error_counters("after the errors");
   endtask
 
   // resets
