@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row gives a case that failed on an earlier form of the plan, its severity, the rule that now covers it or the reason for none, and the test or run that must show it. Bench runs are named by their ``+test=`` argument. "Planned" means that the test or run has not been run yet.
+Each row gives a case that failed on an earlier form of the plan, its severity, the rule that now covers it or the reason for none, and the test or run that must show it. Bench runs are named by their ``+test=`` argument. The status names the run that showed the case covered, or says that it has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -18,154 +18,154 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - Set lock, one operation per set from L0 to its end, and the held-way mask read at L3.
      - ``make model`` (pipeline, two lines in one set), ``+test=collisions``
-     - planned
+     - passed (``make model``, bench)
    * - 2
      - A stuck bit in one way is corrected, written back and read wrong again on every replay. Every request to the set keeps its tracker until all trackers are stuck. A replay's write-back can also restore a word that an update has since changed.
      - serious
      - No replay. L3 takes one extra cycle, decides on the corrected words and writes them back under the set lock.
      - ``+test=errors`` (repeated single-bit errors in one entry, double-bit errors)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 3
      - Writes W2 and W3 to line X wait behind W1, which is snooping. Each waits on the other, or both wake when W1 ends and W3 wins, so the older data reach memory last.
      - serious
      - Each request records one predecessor on its line and waits for that tracker alone.
      - ``make -C model protocol_three_writes`` (protocol, three writes and a host read on one line, about 7 minutes), ``+test=collisions`` (order at the memory port)
-     - planned
+     - passed (``protocol_three_writes``, 431 s; bench)
    * - 4
      - The completion and BISnp arbiters granted once every two cycles. Write completions alone fill that at 32 GB/s, so a producer and consumer stream runs at 16 GB/s.
      - serious
      - Both arbiters grant every cycle, and completions leave on two lanes.
      - ``+test=workload`` (snooped phase, hosts read each line before it is written)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 5
      - One BIRsp per cycle holds the snooped rate to two sharers per line. Four sharers per line at 0.5 lines per cycle already give 16 GB/s.
      - serious
      - Eight BIRsp lanes, enough for 16 sharers per line. Their delivery to the slices is row 23.
      - ``+test=workload`` (up to 16 sharers per line)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 6
      - With a low-bit interleave, lines of a 512 B stride and the first line of every 4 KiB page all go to slice 0, and page-strided lines use 32 of its 256 sets. The single payload port then holds the stream to 16 GB/s.
      - serious
      - Slice is the XOR of the 3-bit groups of the line address, set is bits 10:3 XOR 18:11. A stream aimed at one slice by the hash stays bounded at 16 GB/s by the single-port payload SRAM that the requirements fix, and the plan states that bound.
      - ``+test=workload`` (sequential, 4 KiB stride, uniform random and single-slice phases)
-     - planned
+     - passed at seed 1; 31.977 to 32.000 GB/s at seeds 2 to 5 (``runs/bench_first.rst``)
    * - 7
      - Trackers were sized for the pool of all slices. A snooped tracker is held about 270 cycles, the ingress is in order, and with 20 trackers per slice about 8% of uniform random arrivals find their slice full and stop the whole unit.
      - serious
-     - Sized per slice by the Erlang loss formula, at least 28 and planned 32.
+     - Sized per slice by the Erlang loss formula, at least 28; the design uses 28.
      - ``+test=workload`` (snooped phase, uniform random lines, ``snoop_write_gbps`` and ``snoop_round_trip_cycles`` at least 249)
-     - planned
+     - passed at seed 1; 31.894 to 31.973 GB/s at seeds 2 to 5 (``runs/bench_first.rst``)
    * - 8
      - Four pairs of 16.72 + 8 + 16.72 um make 165.76 um against an outline of 166 um, with no halo. An outline from a slightly smaller synthesis no longer holds the row.
      - serious
      - Width set by the way row with 7 um channels, 1.5 um between pairs and 1 um at the ends (168.26 um), height from 53% utilization.
      - CI floorplan check, first placement
-     - planned
+     - passed (place-1; floorplan check of the way row)
    * - 9
      - The miss latency table left out L0 and the slice grant register. Counted with both, and with the spine register that the far slices would need on the grant and commit paths, beat 0 leaves after 15 cycles.
      - serious
      - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles.
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - planned
+     - latency passed (11 cycles); the request broadcast misses by 33 ps at placement (place-2), open
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
      - 0.5% in the slice and 2.5% in the top, fed at source points on the M9 straps under 16 um pads.
      - Sign-off ir check at both levels, and the sum of the two
-     - planned
+     - not run
    * - 11
      - Host 3 caches line A, the links go idle, BIST erases the filter, and the next peer write to A commits with no BISnp. A write sent during the run on credits already held loses its beats at the collars and commits march data. A core reset during the start's handshake launches the run after the reset, while credits are being returned.
      - serious
      - A start is refused unless no tracker is active and no filter entry is valid. L0 and payload writes stay closed from the start until the filter is initialized again. A core reset aborts the run.
      - ``+test=bist`` (refused start, traffic during a run, core reset in mid-run)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 12
      - A core reset during a ring read clears the core's held read data and acknowledge while the ring's synchronizer samples them, so the ring captures a mix of old and reset values.
      - serious
      - The held read data are not cleared by the core reset. The interface specification gives the outcome of an access met by a core reset in each cycle of the handshake.
      - ``+test=resets`` (core reset in each cycle of a ring transfer)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 13
      - The collar select was held constant in both functional modes, but it switches at 1 GHz when a run starts and ends, so its path to every SRAM input mux was never timed.
      - serious
      - ``func`` leaves the select free, so both legs and the select are timed. ``bist`` holds it at 1.
      - Sign-off timing in ``func`` and ``bist``
-     - planned
+     - not run
    * - 14
      - The flop count was underestimated (about 6,400 per slice, not 5,200).
      - lesser
      - Cell area estimate raised to 4,200 to 4,700 um2. The outline is derived from the first synthesis.
      - First synthesis, CI floorplan check
-     - planned
+     - done (synth-1, synth-2: ``runs/slice_size.rst``)
    * - 15
      - A request that finds every way of its set held had no stated action.
      - lesser
      - It waits and passes L0 again when a hold on that set is released.
      - ``make model``, ``+test=collisions``
-     - planned
+     - passed (``make model``, bench)
    * - 16
      - The split of a slice port path left nothing for clock skew and OCV between the levels.
      - lesser
      - Top share 700 ps, slice share about 240 ps, of which a registered port needs about 100 ps.
      - Placed timing, flat timing across both levels
-     - planned
+     - placed timing run (place-1, place-2); flat timing not run
    * - 17
      - The snooped-rate target had no round-trip condition, so a short round trip in the bench could pass it.
      - lesser
      - ``snoop_round_trip_cycles`` at least 249 is a sign-off goal.
      - ``+test=workload``
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 18
      - The size check allows twice each level's cell estimate, so it passes up to three times the plan.
      - lesser
      - No change, since synthesis settings alone move the count by half. The count is reported against the planned 27,000 and 15,000 cells.
      - Sign-off size check
-     - planned
+     - not run
    * - 19
      - Allocation skips a way that a finishing write still holds, and may evict a valid line instead.
      - lesser
      - No change. The cost is measured.
      - ``+test=workload``
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 20
      - A write to line V passes its first L0 before a host read in the same set chooses V as its victim. The write then waits on a predecessor, passes L0 again without a victim check, hits the old tag of V in the way that the read now holds, and its invalidation erases the read's new entry.
      - serious
      - The victim compare is made at every pass through L0, not only the first.
      - ``make model`` (pipeline), ``+test=collisions``
-     - planned
+     - passed (``make model``, bench)
    * - 21
      - Two requests on one line each record the other as predecessor, so both wait forever.
      - serious
      - One arrival order across writes and host reads. A request records as predecessor only the youngest active tracker on its line that arrived before it.
      - ``make model`` (pipeline), ``+test=collisions``
-     - planned
+     - passed (``make model``, bench)
    * - 22
      - A write that misses the filter decides commit before its beat 1 reaches the slice, and the commit reads a payload row that has not been written.
      - serious
      - A write requests its commit only when both beats and both masks are stored and its lookup has decided commit.
      - ``make model`` (pipeline), ``+test=collisions`` (beat 1 held back on ``wreq_``)
-     - planned
+     - passed (``make model``, bench)
    * - 23
      - BIRsp were routed through per-lane queues at two per slice per cycle. Eight random lane heads name one slice three or more times in about half of the cycles, so the lanes back up and 16 sharers at 32 GB/s cannot be sustained.
      - serious
      - The top registers the eight lanes and broadcasts all of them to every slice, with one valid per slice and lane. A slice accepts up to eight responses per cycle.
      - ``+test=workload`` (16 sharers per line)
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 24
      - A BIRsp to a BISnp sent before a core reset arrives after it and names a tracker that now holds a new write, which then commits without the answer to its own snoop.
      - serious
      - The BITag carries a 2-bit epoch that every core reset advances. A response from another epoch is dropped and counted.
      - ``+test=resets``
-     - planned
+     - passed (bench ``+test=errors``)
    * - 25
      - A BIST start samples idle status that is stale, just after a slice has accepted a write, and the march overwrites that write's payload and the filter.
      - serious
      - The start holds every slice, waits 32 cycles for accepted work to drain, and only then samples idle status. The filter is initialized again before the hold is released.
      - ``+test=bist``
-     - planned
+     - passed (bench at commit d0a1aed and later)
    * - 26
      - A double-bit error flips two tag bits of the entry for line Y, held by host 3, so that the word names line Z. If the word is kept for the tag it shows, or invalidated after a write to it, the next peer write to Y commits with no BISnp.
      - serious
      - The word becomes a U entry that matches every line of its set with all 16 hosts as sharers, and stays until the filter is initialized after a core reset.
      - ``+test=errors`` (double-bit error in a tag, then writes to other lines of the set)
-     - planned
+     - passed (bench at commit d0a1aed and later)
