@@ -38,10 +38,53 @@ $(SLICE)/2_4_scan.odb: $(SLICE)/synth.v flow/load.tcl flow/settings_bisf_slice.t
 	$(call run_stage,scan_swap,$(SLICE),$(SLICE_ENV))
 
 place-slice: $(SLICE)/3_place.def
-$(SLICE)/3_place.def: $(SLICE)/2_4_scan.odb flow/place.tcl flow/report.tcl
+$(SLICE)/3_place.def: $(SLICE)/2_4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 	$(call run_stage,place,$(SLICE),$(SLICE_ENV))
 	$(call record_run,place,$(SLICE))
 	cat $(SLICE)/place.figures
+
+# clock trees with setup and hold repair, then routing to a database and GDS
+cts-slice: $(SLICE)/4_cts.odb
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/clock_report.tcl
+	$(call run_stage,cts,$(SLICE),$(SLICE_ENV))
+	$(call record_run,cts,$(SLICE))
+	cat $(SLICE)/cts.figures
+
+route-slice: $(SLICE)/5_2_route.odb
+$(SLICE)/5_1_global_route.odb: $(SLICE)/4_cts.odb flow/global_route.tcl flow/clock_report.tcl
+	$(call run_stage,global_route,$(SLICE),$(SLICE_ENV))
+	$(call record_run,global_route,$(SLICE))
+	cat $(SLICE)/global_route.figures
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_global_route.odb flow/route.tcl
+	$(call run_stage,route,$(SLICE),$(SLICE_ENV))
+	$(call record_run,route,$(SLICE))
+	cat $(SLICE)/route.figures
+
+# routed database, netlist and DEF, and the GDS merged with the kit's cells by KLayout
+gds-slice: $(SLICE)/final.gds
+$(SLICE)/final.def: $(SLICE)/5_2_route.odb flow/finish.tcl
+	$(call run_stage,finish,$(SLICE),$(SLICE_ENV))
+	$(call record_run,finish,$(SLICE))
+	cat $(SLICE)/finish.figures
+$(SLICE)/final.gds: $(SLICE)/final.def flow/merge_gds.py
+	klayout -zz -rd def_file=$(SLICE)/final.def -rd gds_file=$(SLICE)/final.gds -r flow/merge_gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
+	tail -1 $(SLICE)/gds.log
+
+# shift through every chain of the stitched netlist, then through a copy with
+# one scan input cut, which must fail. the kit models its RVT cells only, so the
+# LVT cells, which have the same functions, are read as their RVT twins
+SCAN_NETLIST ?= $(SLICE)/3_place.v
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SRAM_MODELS = tb/sram/fakeram_256x64.sv tb/sram/fakeram7_64x256.sv tb/sram/fakeram_32x46.sv
+scan-shift-slice: $(SLICE)/3_place.def scripts/scan_shift.sv
+	mkdir -p $(SLICE)/scan_shift
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SLICE)/scan_shift/stitched.v
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'bz)/' $(SLICE)/scan_shift/stitched.v > $(SLICE)/scan_shift/cut.v
+	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(SLICE)/scan_chains.rpt > $(SLICE)/scan_shift/lengths.f
+	$(call simulate_netlist,scan_shift_tb,scripts/scan_shift.sv $(SLICE)/scan_shift/stitched.v $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(SLICE)/scan_shift/lengths.f)) > $(SLICE)/scan_shift/stitched.log 2>&1 || (tail -20 $(SLICE)/scan_shift/stitched.log; exit 1)
+	grep -E "^chain|passed" $(SLICE)/scan_shift/stitched.log
+	if $(call simulate_netlist,scan_shift_tb,scripts/scan_shift.sv $(SLICE)/scan_shift/cut.v $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(SLICE)/scan_shift/lengths.f)) > $(SLICE)/scan_shift/cut.log 2>&1; then echo "the shift test passed a cut chain"; exit 1; fi
+	grep -x "7 passed, 1 failed" $(SLICE)/scan_shift/cut.log || (echo "the cut chain was not the one failure"; exit 1)
 
 # abstract and timing views of the placed slice, one session for each corner
 views-slice: $(SLICE)/views/bisf_slice.lef
@@ -82,8 +125,8 @@ ci-equiv: equiv-slice
 ci-floorplan: check-floorplan-slice
 	tests/cases/floorplan_turned_way.sh $(SLICE)/3_place.def
 ci-early-slice: $(SLICE)/3_place.def
-	signoff run signoff/bisf_slice.toml --early $(SLICE)/3_place.def
+	signoff run signoff/bisf_slice.toml --early $(SLICE)/3_place.def -j 4
 ci-early-top: $(TOP)/synth.v
-	signoff run signoff/bisf_top.toml --early $(TOP)/synth.v
+	signoff run signoff/bisf_top.toml --early $(TOP)/synth.v -j 4
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice equiv-slice check-floorplan-slice synth-top floorplan-top place-top ci-place ci-equiv ci-floorplan ci-early-slice ci-early-top
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice scan-shift-slice views-slice equiv-slice check-floorplan-slice synth-top floorplan-top place-top ci-place ci-equiv ci-floorplan ci-early-slice ci-early-top
