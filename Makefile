@@ -28,6 +28,6 @@ include flow/flow.mk
 
 # continuous integration steps, run by .ci/run
 ci-signoff:
-	signoff run signoff/bisf_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top -j 8
+	signoff run signoff/bisf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j 8
 
 .PHONY: help model unit bench ci-signoff
