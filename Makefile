@@ -26,6 +26,9 @@ bench:
 include tools/flow.mk
 include flow/flow.mk
 
+# the project's own checks
+include scripts/checks.mk
+
 # continuous integration steps, run by .ci/run
 ci-signoff:
 	signoff run signoff/bisf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j 8

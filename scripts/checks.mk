@@ -1,0 +1,37 @@
+# own checks: unknown control outputs after reset, and the SLVT share of cells
+BUILD ?= build
+CHECKS_BUILD := $(BUILD)/checks
+RESET_X_SEED ?= 1
+SLVT_LIMIT ?= 32
+CELLS_SLICE_DEF ?= $(BUILD)/flow/bisf_slice/3_place.def
+CELLS_TOP_DEF ?= $(BUILD)/flow/bisf_top/3_place.def
+RESET_X_SLICE_NETLIST ?= $(BUILD)/flow/bisf_slice/synth.v
+RESET_X_TOP_NETLIST ?= $(BUILD)/flow/bisf_top/synth.v
+
+# four-state run from an unknown start, then a one-cycle reset that must be caught
+reset-x:
+	RESET_X_BUILD=$(CHECKS_BUILD)/reset_x tools/reset_x.sh rtl +seed=$(RESET_X_SEED)
+	RESET_X_BUILD=$(CHECKS_BUILD)/reset_x tools/reset_x.sh rtl --expect-fail +seed=$(RESET_X_SEED) +break=short_reset
+
+# the netlists are read as they stand, so this never starts the flow
+reset-x-netlist:
+	RESET_X_BUILD=$(CHECKS_BUILD)/reset_x SLICE_NETLIST=$(RESET_X_SLICE_NETLIST) TOP_NETLIST=$(RESET_X_TOP_NETLIST) tools/reset_x.sh netlist +seed=$(RESET_X_SEED)
+	RESET_X_BUILD=$(CHECKS_BUILD)/reset_x SLICE_NETLIST=$(RESET_X_SLICE_NETLIST) TOP_NETLIST=$(RESET_X_TOP_NETLIST) tools/reset_x.sh netlist --expect-fail +seed=$(RESET_X_SEED) +break=short_reset
+
+# SLVT share of the placed levels as they stand, after two small cases over the limit that must fail
+check-cells-slice: check-cells-cases
+	scripts/check_cells.py $(CELLS_SLICE_DEF) --name bisf_slice --max-slvt $(SLVT_LIMIT)
+
+check-cells-top: check-cells-cases
+	scripts/check_cells.py $(CELLS_TOP_DEF) --name bisf_top --max-slvt $(SLVT_LIMIT)
+
+check-cells-cases:
+	@for case in tests/cases/cells_slvt_over.def tests/cases/cells_slvt_over.v; do \
+	  result=$$(scripts/check_cells.py $$case --max-slvt $(SLVT_LIMIT)); \
+	  status=$$?; \
+	  echo "$$result" | tail -n 1; \
+	  if [ $$status -ne 1 ]; then echo "FAIL check-cells-cases: $$case gave exit $$status, not the failure over the limit"; exit 1; fi; \
+	done; \
+	echo "PASS check-cells-cases: both cases over the limit were refused"
+
+.PHONY: reset-x reset-x-netlist check-cells-slice check-cells-top check-cells-cases
