@@ -97,7 +97,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "bisf_slice"
   ],
   "platform": "asap7",
   "flow": {
