@@ -12,3 +12,6 @@ layout_log_check = tools/check_layout_log.sh
 
 # equivalence of a placed netlist with the RTL: $(call equivalence,LEVEL,NETLIST,SYNTH_FOLDER,SOURCES)
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# zero-delay gate-level simulation with the kit's cell models: $(call simulate_netlist,TOP,FILES AND PLUSARGS)
+simulate_netlist = poppy sim -nospecify --top $(1) $(2)
