@@ -85,22 +85,29 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
 }
 
+# the SRAM pins are M4 bars that the router reaches only on their tracks, so
+# the origin of every SRAM lies on the M4 pitch of 0.048 um
+proc on_m4_pitch {y} {
+  expr {ceil($y / 0.048 - 1e-6) * 0.048}
+}
+
 # payload on the spine edge in the west corner, pins facing the middle
 set payload [masters_of $payload_master]
 if {[llength $payload] != 1} {
   error "expected one instance of $payload_master, found [llength $payload]"
 }
-place_macro -macro_name [[lindex $payload 0] getName] -location [list $left $bottom] -orientation MY -exact
+set payload_y [on_m4_pitch $bottom]
+place_macro -macro_name [[lindex $payload 0] getName] -location [list $left $payload_y] -orientation MY -exact
 
 # tracker stores above the payload, beside the commit logic
 set trackers [masters_of $tracker_master]
 if {[llength $trackers] != 2} {
   error "expected two instances of $tracker_master, found [llength $trackers]"
 }
-set tracker_y [expr {$bottom + $payload_height + 2 * $macro_halo}]
+set tracker_y [on_m4_pitch [expr {$payload_y + $payload_height + 2 * $macro_halo}]]
 foreach tracker $trackers {
   place_macro -macro_name [$tracker getName] -location [list $left $tracker_y] -orientation MY -exact
-  set tracker_y [expr {$tracker_y + $tracker_height + 2 * $macro_halo}]
+  set tracker_y [on_m4_pitch [expr {$tracker_y + $tracker_height + 2 * $macro_halo}]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -45,10 +45,13 @@ $(SLICE)/3_place.def: $(SLICE)/2_4_scan.odb flow/place.tcl flow/scan_stitch.tcl 
 
 # clock trees with setup and hold repair, then routing to a database and GDS
 cts-slice: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/clock_report.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/scan_hold.tcl
 	$(call run_stage,cts,$(SLICE),$(SLICE_ENV))
 	$(call record_run,cts,$(SLICE))
 	cat $(SLICE)/cts.figures
+	$(call run_stage,scan_hold,$(SLICE),$(SLICE_ENV) SDC_MODE=shift)
+	$(call record_run,scan_hold,$(SLICE))
+	cat $(SLICE)/scan_hold.figures
 
 route-slice: $(SLICE)/5_2_route.odb
 $(SLICE)/5_1_global_route.odb: $(SLICE)/4_cts.odb flow/global_route.tcl flow/clock_report.tcl

@@ -11,6 +11,9 @@ if {$estimate_signal_layer ne ""} {
 }
 
 global_placement -timing_driven -density $place_density
+if {[info exists scan_stitch] && $scan_stitch} {
+  source flow/scan_stitch.tcl
+}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, so its tree is built on purpose

@@ -240,7 +240,42 @@ foreach net [$block getNets] {
 }
 report floorplan_layers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "pins, supplies and wires at $top_layer or below"}]
 
-# scan chains, traced from each scan_in port through scan inputs to scan_out
+# scan chains, traced from each scan_in port through scan inputs to scan_out;
+# a step may pass the buffers and inverters that repair puts on a scan net
+proc scan_step {net port} {
+  set frontier [list $net]
+  set visited {}
+  while {[llength $frontier]} {
+    set behind {}
+    foreach current $frontier {
+      if {[dict exists $visited [$current getName]]} continue
+      dict set visited [$current getName] 1
+      if {$port in [lmap term [$current getBTerms] {$term getName}]} {
+        return [list end NULL]
+      }
+      foreach iterm [$current getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output "NULL"
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set output [$other getNet]
+          }
+        }
+        if {$pin eq "SI"} {
+          return [list flop $output]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          return [list latch $output]
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master] && $output ne "NULL"} {
+          lappend behind $output
+        }
+      }
+    }
+    set frontier $behind
+  }
+  return [list open NULL]
+}
 set lengths {}
 set problems {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -251,28 +286,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ended 0
   while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
     dict set seen [$net getName] 1
-    if {[lsearch -exact [lmap out [$net getBTerms] {$out getName}] "scan_out\[$chain\]"] >= 0} {
+    lassign [scan_step $net "scan_out\[$chain\]"] kind net
+    if {$kind eq "end"} {
       set ended 1
-      break
+    } elseif {$kind eq "flop"} {
+      incr length
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
-        if {$pin eq "SI"} {
-          incr length
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set next [$output getNet]
-          }
-        }
-        break
-      }
-    }
-    set net $next
   }
   if {$ended && $length > 0} {
     lappend lengths $length
