@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below was made from the commit named in its record. Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func``, with ideal clocks before the clock tree, 5% OCV and 10% on the SRAMs' typical-only views, and rests on those typical SRAM views, so it is an estimate. Overflow and DRC counts need routing, which no run has reached yet.
+Each run below was made from the commit named in its record. Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func``, with ideal clocks before the clock tree, 5% OCV and 10% on the SRAMs' typical-only views, and rests on those typical SRAM views, so it is an estimate. Overflow and DRC counts need routing, which only the slice has reached.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +66,25 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - not run
      - 3,845
      - 19,030 (26,924 with taps)
+   * - place-3
+     - top, slice views of the scan-stitched slice
+     - detailed placement
+     - +0.007
+     - 0.000
+     - +0.003 (fast)
+     - not run
+     - not run
+     - 3,772
+     - 26,565 with taps
+   * - route-1
+     - slice, scan stitched
+     - GDS
+     - +0.012 on flops (routed, extracted)
+     - 0.000
+     - +0.008 (fast)
+     - 0
+     - 0 (router)
+     - 7,810
+     - 49,967
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-2.
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3.

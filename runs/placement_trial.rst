@@ -23,3 +23,5 @@ Outline 815.3 x 366.4 um, the slices in two rows of four around an 80 um spine, 
 The request bus runs from the ingress head register in the west band to all eight slices, and repair built chains of buffers on nets that feed eight slice pins. Its delay (870 ps to ``u_slice_3``) exceeds the top's planned share of 700 ps. The placement estimate takes M6 wire values, so routing must keep the bus on M4 and M6. The next paths are ``u_slice_4`` to the commit address register (+18 ps) and the ``wreq_`` inputs to the ingress (+24 ps).
 
 Not yet run: global routing (so no overflow figure), the clock trees, scan stitching and IR drop.
+
+A later placement of the top (place-3, with the views of the slice whose scan chains were stitched, at commit 4a44be9 and the working files of that time) met the clock with 7 ps to spare, its worst path now the ``wreq_`` inputs into the ingress entries. The request broadcast that missed in place-2 passed in this run; the difference between the two runs was not analysed, so the spine paths stay open until routed timing confirms them.
