@@ -25,6 +25,7 @@ bench:
 # the flow's stages; the tool-specific part is in tools/
 include tools/flow.mk
 include flow/flow.mk
+include flow/top.mk
 
 # the project's own checks
 include scripts/checks.mk

@@ -119,10 +119,21 @@ set_output_delay {*}$ring -max [dict get $budgets ring] [get_ports {ring_out_val
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # resets and test controls
-set_input_delay {*}$core -max [dict get $budgets control] [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay {*}$ring -max [dict get $budgets control] [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$core -max [dict get $budgets control] [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+if {$mode eq "shift"} {
+  set core_reset $core
+  set ring_reset $ring
+} else {
+  # outside shift the resets are asynchronous inputs, bounded below with clock latency left out, so
+  # their delays count from the clock edge and not from the tree's mean arrival
+  set core_reset [list -clock clk]
+  set ring_reset [list -clock ring_clk]
+}
+set_input_delay {*}$core_reset -max [dict get $budgets control] [get_ports rst_n]
+set_input_delay {*}$core_reset -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_reset -max [dict get $budgets control] [get_ports ring_rst_n]
+set_input_delay {*}$ring_reset -min 0 [get_ports ring_rst_n]
 set_output_delay {*}$core -max [dict get $budgets control] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
@@ -134,6 +145,12 @@ if {$mode ne "shift"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $synchronizers
   # an asynchronous assert has no removal relation
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $synchronizers
+  # an assert also drops the synchronizer outputs at once, so the stage registers behind them take it
+  # at any point of the cycle; the path is bounded to one core cycle like the one above
+  set stages [get_pins {u_reset.core_stage_q*/D u_reset.ring_stage_q*/D}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $stages
+  # the asynchronous assert has no hold relation
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $stages
   # test_mode 0 closes the synchronizers' scan bypass, so a reset reaches the credit and ring outputs only
   # by the asynchronous clear of its synchronizer, which has no cycle to meet
   set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]

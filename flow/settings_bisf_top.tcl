@@ -36,13 +36,13 @@ set west_order {
 set rail_layers {M1 M2}
 set supply_pin_layer M9
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # scan
 set scan_chains 8
 set scan_balance 0.10
+set scan_port_clock clk
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_column_width 4.0
+set scan_synchronizer {^(.*\.sync_q)\\?\[([0-9]+)\\?\]}
 
 # placement
 set place_density 0.55
@@ -59,3 +59,35 @@ set top_straps {
   M8 1.6 8.4 20.0 2.0
   M9 4.0 21.0 50.0 22.784
 }
+
+# slices and row merges after placement
+# the tracks of M3 and M5 meet every 0.144 um, the grid of the slices' pins
+set slice_grid 0.144
+set pin_keepout 3.0
+set merge_gate OR2x2_ASAP7_75t_R
+set merge_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# the trunk's buffers stand about 220 um apart along the spine, so that each
+# stretch of clock wire stays short of the slew limit
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_clocks {clk ring_clk}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_span 220.0
+set trunk_layers M4:M7
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 12.0
+set clock_delay_limit 16
+set cts_hold_margin 10
+set port_buffer_master BUFx4_ASAP7_75t_R
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_layer_adjustments {}
+set route_hold_margin 5
+set route_repair_rounds 2
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

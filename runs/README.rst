@@ -87,4 +87,4 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 7,810
      - 49,967
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3.
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3.

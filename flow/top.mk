@@ -1,0 +1,46 @@
+# top from its placement to a routed database and GDS: scan chains, clock
+# trees, global and detailed routing, fill; include after flow/flow.mk
+
+# the slices' timing views, whose clock insertion the top's trees are balanced
+# against; their scan report gives the length of each slice chain
+TOP_SLICE_VIEWS ?= $(SLICE)/views
+TOP_BACKEND_ENV = $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_SCAN_REPORT=$(SLICE)/scan_chains.rpt
+
+# slices on the routing grid, row merges as chains, scan chains, clock trees
+# with setup and hold repair, then hold in scan shift
+cts-top: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb: $(TOP)/3_place.def $(SLICE)/scan_chains.rpt flow/top_prepare.tcl flow/top_scan_stitch.tcl flow/top_cts.tcl flow/slice_clock.tcl flow/top_clock_report.tcl flow/clock_report.tcl flow/scan_hold.tcl
+	$(call run_stage,top_prepare,$(TOP),$(TOP_BACKEND_ENV))
+	grep "row merges" $(TOP)/top_prepare.log
+	$(call run_stage,top_scan_stitch,$(TOP),$(TOP_BACKEND_ENV))
+	cat $(TOP)/scan_chains.rpt
+	$(call run_stage,top_cts,$(TOP),$(TOP_BACKEND_ENV))
+	$(call record_run,top_cts,$(TOP))
+	cat $(TOP)/top_cts.figures
+	$(call run_stage,scan_hold,$(TOP),$(TOP_BACKEND_ENV) SDC_MODE=shift)
+	$(call record_run,scan_hold,$(TOP))
+	cat $(TOP)/scan_hold.figures
+
+route-top: $(TOP)/5_2_route.odb
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top_global_route.tcl
+	$(call run_stage,top_global_route,$(TOP),$(TOP_BACKEND_ENV))
+	$(call record_run,top_global_route,$(TOP))
+	cat $(TOP)/top_global_route.figures
+$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl
+	$(call run_stage,top_route,$(TOP),$(TOP_BACKEND_ENV))
+	$(call record_run,top_route,$(TOP))
+	cat $(TOP)/top_route.figures
+
+# routed database, netlist and DEF, and the GDS merged with the kit's cells
+# and the slice's own GDS by KLayout
+gds-top: $(TOP)/final.gds
+$(TOP)/final.def: $(TOP)/5_2_route.odb flow/top_finish.tcl
+	$(call run_stage,top_finish,$(TOP),$(TOP_BACKEND_ENV))
+	$(call record_run,top_finish,$(TOP))
+	cat $(TOP)/top_finish.figures
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/top_gds.py
+	klayout -zz -rd def_file=$(TOP)/final.def -rd gds_file=$(TOP)/final.gds -rd slice_lef=$(TOP_SLICE_VIEWS)/bisf_slice.lef \
+	  -rd slice_gds=$(SLICE)/final.gds -r flow/top_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	tail -1 $(TOP)/gds.log
+
+.PHONY: cts-top route-top gds-top

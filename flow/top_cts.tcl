@@ -1,0 +1,204 @@
+# clock trees of the top: for each clock a buffered trunk from its pin along
+# the spine to the slices' clock pins and register trees for the top's own
+# flops, balanced against the slices' clock insertion, then setup and hold repair
+source flow/load.tcl
+source flow/slice_clock.tcl
+set results $::env(RESULTS)
+set_thread_count 4
+read_db $results/3_scan.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer $estimate_signal_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+proc um {value} { ord::dbu_to_microns $value }
+set core_left [um [[$block getCoreArea] xMin]]
+
+# port cells: an input that meets logic and an output driven by logic get a
+# buffer at the pin, so that every switching port has one
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL" || [$term getName] in {clk ring_clk}} continue
+  set net [$term getNet]
+  set input [expr {[$term getIoType] eq "INPUT"}]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || !($input && [$master isSequential]) && ![regexp {^(BUF|HB)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set location [list $core_left [um [$pin_box yMin]]]
+  if {$input} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_master \
+      -buffer_name port_buffer -net_name port_net -location $location
+  } else {
+    insert_buffer -load_pins [get_ports [$term getName]] -buffer_cell $port_buffer_master \
+      -buffer_name port_buffer -net_name port_net -location $location
+  }
+}
+source flow/supplies.tcl
+detailed_placement
+
+# the slices' clock pins leave their clocks while the register trees are
+# built, so that a trunk of its own alone reaches them
+set slices [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $slice_master ? [$inst getName] : [continue]}
+}]]
+foreach clock $trunk_clocks {
+  foreach name $slices {
+    [[$block findInst $name] findITerm $clock] disconnect
+  }
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
+source flow/supplies.tcl
+set register_roots {}
+foreach clock $trunk_clocks {
+  set net [[$block findBTerm $clock] getNet]
+  dict set register_roots $clock [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+}
+
+# trunks: a root buffer at the clock pin, repeaters along the middle of the
+# spine, then a binary split over the slice columns, whose taps each drive the
+# clock pins of the north and south slice of a column
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_cells {}
+set trunk_nets {}
+proc add_trunk_buffer {name input x y} {
+  global block trunk_master trunk_cells trunk_nets
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $name
+  lappend trunk_nets [$output getName]
+  return $output
+}
+
+proc split_trunk {clock input column_list level} {
+  global columns spine_y block
+  set first [lindex $column_list 0]
+  set last [lindex $column_list end]
+  set x [expr {($first + $last) / 2}]
+  set net [add_trunk_buffer ${clock}_trunk_${level}_[expr {round($x)}] $input $x $spine_y]
+  if {[llength $column_list] == 1} {
+    foreach name [dict get $columns $first] {
+      [[$block findInst $name] findITerm $clock] connect $net
+    }
+    return
+  }
+  set half [expr {[llength $column_list] / 2}]
+  split_trunk $clock $net [lrange $column_list 0 $half-1] [expr {$level + 1}]
+  split_trunk $clock $net [lrange $column_list $half end] [expr {$level + 1}]
+}
+
+set north_bottom 1e9
+set south_top 0
+foreach name $slices {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
+  } else {
+    set south_top [expr {max($south_top, [um [$box yMax]])}]
+  }
+}
+set spine_y [expr {($north_bottom + $south_top) / 2}]
+
+foreach clock $trunk_clocks {
+  set columns {}
+  foreach name $slices {
+    set pin_box [[[$block findInst $name] findITerm $clock] getBBox]
+    dict lappend columns [format %.3f [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]] $name
+  }
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x $core_left
+  set net [add_trunk_buffer ${clock}_trunk_root [[$block findBTerm $clock] getNet] $x [um [$pin_box yMin]]]
+  set column_list [lsort -real [dict keys $columns]]
+  set middle [expr {([lindex $column_list 0] + [lindex $column_list end]) / 2}]
+  set repeaters [expr {int(ceil(($middle - $x) / $trunk_span)) - 1}]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set net [add_trunk_buffer ${clock}_trunk_repeater_$i $net [expr {$x + $i * ($middle - $x) / ($repeaters + 1)}] $spine_y]
+  }
+  split_trunk $clock $net $column_list 1
+}
+source flow/supplies.tcl
+
+# the trunks' wires are drawn at twice the width and spacing, which halves
+# their resistance and keeps neighbours off them
+create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+detailed_placement
+
+# balance at the slow corner: the mean arrival at the top's registers against
+# that at the slices' registers, by delay buffers ahead of whichever is early
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+proc clock_balance {clock} {
+  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]]
+  set inside {}
+  dict for {slice corners} [slice_clock_arrivals $clock] {
+    lappend inside [tcl::mathop::+ {*}[dict get $corners slow]]
+  }
+  expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - $top}
+}
+set delay_cells {}
+foreach clock $trunk_clocks {
+  set gap [clock_balance $clock]
+  set early [expr {$gap > 0 ? "registers" : "trunk"}]
+  puts [format "%s: slice registers after the top's by %.1f ps before balancing" $clock $gap]
+  set added 0
+  while {abs($gap) > $clock_balance_tolerance && ($gap > 0) == ($early eq "registers") && $added < $clock_delay_limit} {
+    if {$early eq "registers"} {
+      set loads [get_pins [dict get $register_roots $clock]]
+    } else {
+      set loads [get_pins ${clock}_trunk_root/A]
+    }
+    set cell [insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay_net]
+    set name [get_full_name $cell]
+    lappend delay_cells $name
+    if {$early eq "registers"} {
+      dict set register_roots $clock [list $name/A]
+    }
+    incr added
+    estimate_parasitics -placement
+    set gap [clock_balance $clock]
+    puts [format "%s: %.1f ps after %d delay buffers" $clock $gap $added]
+  }
+  if {abs($gap) > 2 * $clock_balance_tolerance} {
+    error "the top's registers and the slices' on $clock stay [format %.1f $gap] ps apart"
+  }
+}
+set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
+set_dont_touch [get_nets $trunk_nets]
+source flow/supplies.tcl
+detailed_placement
+
+# port budgets now count from the mean arrival of the built tree
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+repair_timing -setup
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $results/4_1_cts.odb
+source flow/report.tcl
+source flow/clock_report.tcl
+source flow/top_clock_report.tcl
