@@ -73,6 +73,7 @@ set merge_buffer BUFx2_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_clocks {clk ring_clk}
+set trunk_ports {test_mode}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_span 220.0
 set trunk_layers M4:M7
@@ -80,6 +81,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 12.0
 set clock_delay_limit 16
 set cts_hold_margin 10
+set cts_slew_margin 60
 set port_buffer_master BUFx4_ASAP7_75t_R
 
 # routing

@@ -15,31 +15,41 @@ set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
 set core_left [um [[$block getCoreArea] xMin]]
 
-# port cells: an input that meets logic and an output driven by logic get a
-# buffer at the pin, so that every switching port has one
+# slew and load limits with room for the routes to come, which gave about
+# 1.7 times the capacitance of this estimate on the spine's long nets.
+# scan_en is held by case analysis, so its tree is asked for on purpose, and
+# ahead of the port cells, which would hide its port
+repair_design -case_ports -slew_margin $cts_slew_margin
+
+# port cells: each switching port gets a buffer at its pin, unless a single
+# buffer or registers alone take its input, or a buffer drives its output.
+# the repairs would take many of them out again, so they are kept as they are
+set port_cells {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] ne "SIGNAL" || [$term getName] in {clk ring_clk}} continue
   set net [$term getNet]
   set input [expr {[$term getIoType] eq "INPUT"}]
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || !($input && [$master isSequential]) && ![regexp {^(BUF|HB)} [$master getName]]} {
-      set logic 1
-    }
+  set cells [lmap iterm [$net getITerms] {
+    expr {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) ? [$iterm getInst] : [continue]}
+  }]
+  set buffers [lmap inst $cells {expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  set registers [lmap inst $cells {expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  if {[llength $cells] == 1 && [llength $buffers] == 1} {
+    lappend port_cells [get_cells [[lindex $buffers 0] getName]]
+    continue
   }
-  if {!$logic} continue
+  if {$input && [llength $registers] == [llength $cells]} continue
   set pin_box [[lindex [$term getBPins] 0] getBBox]
   set location [list $core_left [um [$pin_box yMin]]]
   if {$input} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_master \
-      -buffer_name port_buffer -net_name port_net -location $location
+    lappend port_cells [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_master \
+      -buffer_name port_buffer -net_name port_net -location $location]
   } else {
-    insert_buffer -load_pins [get_ports [$term getName]] -buffer_cell $port_buffer_master \
-      -buffer_name port_buffer -net_name port_net -location $location
+    lappend port_cells [insert_buffer -load_pins [get_ports [$term getName]] -buffer_cell $port_buffer_master \
+      -buffer_name port_buffer -net_name port_net -location $location]
   }
 }
+set_dont_touch $port_cells
 source flow/supplies.tcl
 detailed_placement
 
@@ -70,16 +80,18 @@ set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_cells {}
 set trunk_nets {}
 proc add_trunk_buffer {name input x y} {
-  global block trunk_master trunk_cells trunk_nets
+  global block trunk_master trunk_cells trunk_nets trunk_is_clock
   set inst [odb::dbInst_create $block $trunk_master $name]
   set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  lappend trunk_cells $name
-  lappend trunk_nets [$output getName]
+  if {$trunk_is_clock} {
+    $output setSigType CLOCK
+    lappend trunk_cells $name
+    lappend trunk_nets [$output getName]
+  }
   return $output
 }
 
@@ -113,7 +125,15 @@ foreach name $slices {
 }
 set spine_y [expr {($north_bottom + $south_top) / 2}]
 
-foreach clock $trunk_clocks {
+# test_mode, held by case analysis in every mode, gets no repair and would
+# cross the spine as one net, so it takes a trunk of the same form
+foreach port $trunk_ports {
+  foreach name $slices {
+    [[$block findInst $name] findITerm $port] disconnect
+  }
+}
+foreach clock [concat $trunk_clocks $trunk_ports] {
+  set trunk_is_clock [expr {$clock in $trunk_clocks}]
   set columns {}
   foreach name $slices {
     set pin_box [[[$block findInst $name] findITerm $clock] getBBox]
