@@ -15,3 +15,6 @@ equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # zero-delay gate-level simulation with the kit's cell models: $(call simulate_netlist,TOP,FILES AND PLUSARGS)
 simulate_netlist = poppy sim -nospecify --top $(1) $(2)
+
+# checks of the routed database that use the layout tool's own commands
+route_check = tools/route_check.tcl
