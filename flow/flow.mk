@@ -8,8 +8,8 @@ TOP_FILES ?= $(call design_files,bisf_top)
 
 SLICE := $(FLOW_BUILD)/bisf_slice
 TOP := $(FLOW_BUILD)/bisf_top
-SLICE_ENV = DESIGN=bisf_slice RESULTS=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/bisf_slice.sdc SDC_MODE=func
-TOP_ENV = DESIGN=bisf_top RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/bisf_top.sdc SDC_MODE=func SLICE_VIEWS=$(SLICE)/views
+SLICE_ENV = DESIGN=bisf_slice RESULTS=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/bisf_slice.sdc SDC_MODE=func ROUTE_CHECK=$(route_check)
+TOP_ENV = DESIGN=bisf_top RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/bisf_top.sdc SDC_MODE=func SLICE_VIEWS=$(SLICE)/placed_views ROUTE_CHECK=$(route_check)
 
 # one layout stage: script, results folder, environment and an optional log name
 define run_stage
@@ -58,7 +58,7 @@ $(SLICE)/5_1_global_route.odb: $(SLICE)/4_cts.odb flow/global_route.tcl flow/clo
 	$(call run_stage,global_route,$(SLICE),$(SLICE_ENV))
 	$(call record_run,global_route,$(SLICE))
 	cat $(SLICE)/global_route.figures
-$(SLICE)/5_2_route.odb: $(SLICE)/5_1_global_route.odb flow/route.tcl
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_global_route.odb flow/route.tcl $(route_check)
 	$(call run_stage,route,$(SLICE),$(SLICE_ENV))
 	$(call record_run,route,$(SLICE))
 	cat $(SLICE)/route.figures
@@ -89,12 +89,20 @@ scan-shift-slice: $(SLICE)/3_place.def scripts/scan_shift.sv
 	if $(call simulate_netlist,scan_shift_tb,scripts/scan_shift.sv $(SLICE)/scan_shift/cut.v $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(SLICE)/scan_shift/lengths.f)) > $(SLICE)/scan_shift/cut.log 2>&1; then echo "the shift test passed a cut chain"; exit 1; fi
 	grep -x "7 passed, 1 failed" $(SLICE)/scan_shift/cut.log || (echo "the cut chain was not the one failure"; exit 1)
 
-# abstract and timing views of the placed slice, one session for each corner
+# abstract and timing views of the slice, one session for each corner: from
+# the placement with ideal clocks for the top's synthesis and placement, and
+# from the routed slice for the top's clock tree, routing and sign-off
+define slice_views
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=slow,views_$(1)_slow)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=fast,views_$(1)_fast)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=typical,views_$(1)_typical)
+endef
+views-slice-placed: $(SLICE)/placed_views/bisf_slice.lef
+$(SLICE)/placed_views/bisf_slice.lef: $(SLICE)/3_place.def flow/views.tcl
+	$(call slice_views,placed,$(SLICE)/placed_views)
 views-slice: $(SLICE)/views/bisf_slice.lef
-$(SLICE)/views/bisf_slice.lef: $(SLICE)/3_place.def flow/views.tcl
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=slow,views_slow)
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=fast,views_fast)
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_CORNER=typical,views_typical)
+$(SLICE)/views/bisf_slice.lef: $(SLICE)/final.def flow/views.tcl
+	$(call slice_views,routed,$(SLICE)/views)
 
 equiv-slice: $(SLICE)/3_place.def
 	$(call equivalence,bisf_slice,$(SLICE)/3_place.v,$(SLICE)/synth,$(SLICE_FILES))
@@ -104,9 +112,9 @@ check-floorplan-slice: $(SLICE)/3_place.def
 
 # top, with the slice as a placed block
 synth-top: $(TOP)/synth.v
-$(TOP)/synth.v: $(TOP_FILES) constraints/bisf_top.sdc tools/synth_bisf_top.tcl tools/synth_common.tcl $(SLICE)/views/bisf_slice.lef
+$(TOP)/synth.v: $(TOP_FILES) constraints/bisf_top.sdc tools/synth_bisf_top.tcl tools/synth_common.tcl $(SLICE)/placed_views/bisf_slice.lef
 	mkdir -p $(TOP)/synth
-	SDC_MODE=func SLICE_LIB=$(SLICE)/views/bisf_slice_slow.lib $(call synthesize,bisf_top,$(TOP)/synth.v,$(TOP)/synth,$(TOP_FILES)) > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
+	SDC_MODE=func SLICE_LIB=$(SLICE)/placed_views/bisf_slice_slow.lib $(call synthesize,bisf_top,$(TOP)/synth.v,$(TOP)/synth,$(TOP_FILES)) > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(TOP)/synth/synth.log
 
 floorplan-top: $(TOP)/2_4_scan.odb
@@ -132,4 +140,4 @@ ci-early-slice: $(SLICE)/3_place.def
 ci-early-top: $(TOP)/synth.v
 	signoff run signoff/bisf_top.toml --early $(TOP)/synth.v -j 4
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice scan-shift-slice views-slice equiv-slice check-floorplan-slice synth-top floorplan-top place-top ci-place ci-equiv ci-floorplan ci-early-slice ci-early-top
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice scan-shift-slice views-slice-placed views-slice equiv-slice check-floorplan-slice synth-top floorplan-top place-top ci-place ci-equiv ci-floorplan ci-early-slice ci-early-top

@@ -1,9 +1,9 @@
 # the routed DEF streamed with the kit's layer map, each cell taken from the
 # kit's GDS; the platform has no layout of the fakeram macros, so they stay
-# empty cells under their own names, as in the stock flow
+# empty cells under their own names, as in the stock flow. a failure raises,
+# since KLayout ends with status 0 on sys.exit
 import glob
 import os
-import sys
 
 import pya
 
@@ -24,13 +24,13 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit("expected one top cell, found %d" % len(top))
+    raise RuntimeError("expected one top cell, found %d" % len(top))
 
 # every cell but the macros must have come with a layout
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.name not in macros and cell.cell_index() != top[0].cell_index()]
 if empty:
-    sys.exit("cells without a layout: " + " ".join(sorted(empty)[:10]))
+    raise RuntimeError("cells without a layout: " + " ".join(sorted(empty)[:10]))
 
 layout.write(gds_file)
 print("wrote %s: top %s, %d cells" % (gds_file, top[0].name, layout.cells()))

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-check_wiring
+source $::env(ROUTE_CHECK)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_db $results/5_2_route.odb

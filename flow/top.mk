@@ -9,7 +9,7 @@ TOP_BACKEND_ENV = $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_SCAN_REPORT=$(
 # slices on the routing grid, row merges as chains, scan chains, clock trees
 # with setup and hold repair, then hold in scan shift
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.def $(SLICE)/scan_chains.rpt flow/top_prepare.tcl flow/top_scan_stitch.tcl flow/top_cts.tcl flow/slice_clock.tcl flow/top_clock_report.tcl flow/clock_report.tcl flow/scan_hold.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.def $(TOP_SLICE_VIEWS)/bisf_slice.lef $(SLICE)/scan_chains.rpt flow/top_prepare.tcl flow/top_scan_stitch.tcl flow/top_cts.tcl flow/slice_clock.tcl flow/top_clock_report.tcl flow/clock_report.tcl flow/scan_hold.tcl
 	$(call run_stage,top_prepare,$(TOP),$(TOP_BACKEND_ENV))
 	grep "row merges" $(TOP)/top_prepare.log
 	$(call run_stage,top_scan_stitch,$(TOP),$(TOP_BACKEND_ENV))
@@ -26,7 +26,7 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top_global_route.tcl
 	$(call run_stage,top_global_route,$(TOP),$(TOP_BACKEND_ENV))
 	$(call record_run,top_global_route,$(TOP))
 	cat $(TOP)/top_global_route.figures
-$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl
+$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl $(route_check)
 	$(call run_stage,top_route,$(TOP),$(TOP_BACKEND_ENV))
 	$(call record_run,top_route,$(TOP))
 	cat $(TOP)/top_route.figures

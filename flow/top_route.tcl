@@ -41,6 +41,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
+source $::env(ROUTE_CHECK)
 write_db $results/5_2_route.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
