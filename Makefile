@@ -29,6 +29,7 @@ include flow/top.mk
 
 # the project's own checks
 include scripts/checks.mk
+include scripts/gate_bist.mk
 
 # continuous integration steps, run by .ci/run
 ci-signoff:
