@@ -30,6 +30,8 @@ include flow/top.mk
 # the project's own checks
 include scripts/checks.mk
 include scripts/gate_bist.mk
+include scripts/physical.mk
+include scripts/flat_timing.mk
 
 # continuous integration steps, run by .ci/run
 ci-signoff:

@@ -1,0 +1,263 @@
+# one mode (SDC_MODE) and one corner (FLAT_CORNER) a session, because the
+# SDC's port budgets take the mean clock arrival of every corner it holds
+set corner $::env(FLAT_CORNER)
+if {$corner ni {SS FF TT}} {
+  error "FLAT_CORNER is $corner, expected SS, FF or TT"
+}
+set mode $::env(SDC_MODE)
+set out $::env(FLAT_OUT)
+set name ${mode}_$corner
+file mkdir $out
+file delete $out/$name.figures
+set_thread_count $::env(FLAT_THREADS)
+
+# kit and SRAM libraries of the corner
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit_libs {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib}
+foreach vt {RVT LVT} {
+  dict for {group release} $kit_libs {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_32x46}
+foreach master $sram_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# both levels, linked with the slice hierarchy kept so that each slice's
+# parasitics can be read under its instance. no LEF is read, so fill and tap
+# cells become empty boxes
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier bisf_top
+set slices [get_cells -filter "ref_name == bisf_slice" *]
+if {![llength $slices]} {
+  error "no instance of bisf_slice in $::env(FLAT_TOP_NETLIST)"
+}
+set slice_names [lmap slice $slices { get_full_name $slice }]
+
+proc level {name} {
+  set head [lindex [split $name /] 0]
+  expr {$head in $::slice_names ? $head : "top"}
+}
+
+# parasitics before the constraints, so that the port budgets are taken
+# against the extracted clock trees
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slice_names {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+# constraints of the mode, behind the built trees
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+# the SRAM views are typical only. the slice's constraints give their delays
+# 10%, and the top's leave it out because the top holds no SRAM of its own
+set sram_cells [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# annotation: every driver with a load must have parasitics. a driver with
+# no load, such as the unused carry of an adder, has no wire to extract
+proc loaded {pin} {
+  set edges [[lindex [$pin vertices] end] out_edge_iterator]
+  set found 0
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      set found 1
+      break
+    }
+  }
+  $edges finish
+  return $found
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing [dict create top 0]
+set nets [dict create top 0]
+foreach slice $slice_names {
+  dict set missing $slice 0
+  dict set nets $slice 0
+}
+set listing [open $out/$name.unannotated w]
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match Found* $line]} continue
+  set pin [get_pins -quiet $line]
+  if {![llength $pin]} {
+    error "unparsed line of the annotation report: $line"
+  }
+  if {[loaded $pin]} {
+    dict incr missing [level $line]
+    puts $listing $line
+  }
+}
+close $listing
+foreach net [get_nets -hierarchical *] {
+  dict incr nets [level [get_full_name $net]]
+}
+set worst_share 0.0
+dict for {part count} $missing {
+  set share [expr {100.0 * $count / max(1, [dict get $nets $part])}]
+  set worst_share [expr {max($worst_share, $share)}]
+}
+
+# the modes reach into the slices only through the top's case analysis, so
+# the slice inputs that it holds are listed
+set held {}
+foreach pin [get_pins -of_objects $slices -filter "direction == input"] {
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads]} {
+    set value [sta::pin_sim_logic_value [lindex $loads 0]]
+    if {$value in {0 1}} {
+      lappend held "[get_full_name $pin]=$value"
+    }
+  }
+}
+
+# clock arrival at the registers of each level, midway between early and
+# late; the SRAMs are no sinks of the trees
+set arrivals {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+    set part [expr {[level [get_full_name $pin]] eq "top" ? "top" : "slices"}]
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict lappend arrivals "[get_name $clock] $part" $time
+  }
+}
+
+# figures in ns
+proc ns {time} {
+  if {abs($time) > 1e20} {
+    return none
+  }
+  set text [format %.3f [expr {$time * 1e9}]]
+  if {$text eq "-0.000"} {
+    return 0.000
+  }
+  return $text
+}
+
+proc user_ns {time} {
+  ns [sta::time_ui_sta $time]
+}
+
+proc worst {side args} {
+  lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack] 0
+}
+
+set line [format "bisf_top flat mode=%s corner=%s" $mode $corner]
+foreach {side check} {max setup min hold} {
+  append line [format " %s_wns_ns=%s %s_tns_ns=%s %s_violations=%d" \
+    $check [user_ns [worst_slack -$side]] $check [user_ns [total_negative_slack -$side]] \
+    $check [sta::endpoint_violation_count $side]]
+}
+
+# header of the report
+set report $out/$name.rpt
+set file [open $report w]
+puts $file "flat timing of bisf_top, mode $mode, corner $corner"
+puts $file "top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
+puts $file "slice: $::env(FLAT_SLICE_NETLIST), $::env(FLAT_SLICE_SPEF), read under [join $slice_names {, }]"
+puts $file "constraints: $::env(SDC)"
+puts $file "\nloaded drivers without parasitics, against nets:"
+dict for {part count} $missing {
+  puts $file [format "  %-10s %6d of %7d nets" $part $count [dict get $nets $part]]
+}
+puts $file "\nslice inputs held by case analysis: [llength $held]"
+foreach pin $held {
+  if {[level $pin] eq [lindex $slice_names 0]} {
+    puts $file "  $pin"
+  }
+}
+puts $file "\nmean clock arrival at the registers (the port budgets count from the mean of both levels):"
+dict for {key times} $arrivals {
+  puts $file [format "  %-16s %6d registers %7.1f ps" $key [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+close $file
+
+# five worst paths of each check
+set fields {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+foreach {side check} {max setup min hold} {
+  set ends [lrange [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4]
+  set file [open $report a]
+  puts $file "\n\nfive worst $check paths"
+  foreach end $ends {
+    puts $file [format "  %9s ns  %s -> %s" [ns [$end slack]] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  close $file
+  foreach end $ends {
+    report_checks -path_delay $side -from [get_property $end startpoint] -to [get_property $end endpoint] {*}$fields >> $report
+  }
+}
+
+# worst paths by kind. a path between registers of both levels crosses the
+# slice boundary wherever it runs, so registers bound the search: two lists
+# of boundary pins in a row would miss the nets that join two slices directly.
+# inside a slice means between registers of one slice
+set top_registers {}
+set slice_registers {}
+set own_registers {}
+foreach cell [all_registers -cells] {
+  set part [level [get_full_name $cell]]
+  if {$part eq "top"} {
+    lappend top_registers $cell
+  } else {
+    lappend slice_registers $cell
+    dict lappend own_registers $part $cell
+  }
+}
+set registers [concat $top_registers $slice_registers]
+set inside {}
+dict for {slice cells} $own_registers {
+  lappend inside [list -from $cells -to $cells]
+}
+set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+set kinds [list \
+  registers [list [list -from $registers -to $registers]] \
+  inside_slice $inside \
+  top_to_slice [list [list -from [concat [all_inputs] $top_registers] -to $slice_registers]] \
+  slice_to_top [list [list -from $slice_registers -to [concat [all_outputs] $top_registers]]] \
+  slice_to_slice [list [list -from $slice_registers -through $slice_outputs -to $slice_registers]] \
+  ports [list [list -from [all_inputs]] [list -to [all_outputs]]]]
+dict for {kind searches} $kinds {
+  foreach {side check} {max setup min hold} {
+    set found ""
+    foreach search $searches {
+      set end [worst $side {*}$search]
+      if {$end ne "" && ($found eq "" || [$end slack] < [$found slack])} {
+        set found $end
+      }
+    }
+    set file [open $report a]
+    puts $file "\n\nworst $check path, [string map {_ " "} $kind]"
+    if {$found eq ""} {
+      puts $file "  none"
+      close $file
+      append line " ${kind}_${check}_ns=none"
+      continue
+    }
+    puts $file [format "  %9s ns  %s -> %s" [ns [$found slack]] \
+      [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
+    close $file
+    report_checks -path_delay $side -from [get_property $found startpoint] -to [get_property $found endpoint] {*}$fields >> $report
+    append line " ${kind}_${check}_ns=[ns [$found slack]]"
+  }
+}
+
+# the figures are written last, so that a session that stops early leaves none
+set unannotated_slices 0
+foreach slice $slice_names {
+  incr unannotated_slices [dict get $missing $slice]
+}
+append line [format " slices=%d slice_inputs_held=%d unannotated_top=%d unannotated_slices=%d unannotated_worst_pct=%.3f" \
+  [llength $slice_names] [llength $held] [dict get $missing top] $unannotated_slices $worst_share]
+puts $line
+set file [open $out/$name.figures w]
+puts $file $line
+close $file
