@@ -27,7 +27,9 @@ switch $stage {
     read_db $results/6_final.odb
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # without -for_timing the timer sees the extracted wires only once their
+    # SPEF is read back, and the view would leave them out
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   }
   default {
     error "VIEW_STAGE is $stage, expected placed or routed"
