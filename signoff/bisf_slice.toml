@@ -67,3 +67,35 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# lockup latches at the chain heads and where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_head_*", "scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock is low, so that a chain's first flop or a change of clock edge takes the previous bit one phase late"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's resets come synchronized from the top, whose synchronizers take test_mode; the port stays so that every level shows the same scan and test controls in the spine order"
+
+# register ring crossings, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack_q", "u_ring.request_n_q"]
+reason = "the ring node's request and acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_q"]
+reason = "the core reset level is sampled in the ring domain through a two-stage synchronizer, which a ring reset leaves running"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_error", "u_ring.held_rdata"]
+reason = "the answer is held from the access until the acknowledge has been seen in the ring domain through its synchronizer, which enables the ring register that takes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_write", "u_ring.hold_wdata", "u_ring.hold_addr"]
+reason = "the access is held in the ring domain from before the request falls until the acknowledge returns, and the core side takes it only on the request seen through its synchronizer"
