@@ -18,3 +18,6 @@ simulate_netlist = poppy sim -nospecify --top $(1) $(2)
 
 # checks of the routed database that use the layout tool's own commands
 route_check = tools/route_check.tcl
+
+# repair of a routed database on extracted wires, for the ECO stage
+routed_repair = tools/routed_repair.tcl
