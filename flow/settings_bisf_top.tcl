@@ -67,6 +67,15 @@ set pin_keepout 3.0
 set merge_gate OR2x2_ASAP7_75t_R
 set merge_buffer BUFx2_ASAP7_75t_R
 
+# spine buses: a repeater in each slice column, about 196 um apart, which
+# takes about 90 ps a column at SS. the chains stand in three bands across the
+# spine, on levels two rows apart, clear of the pin strips
+set spine_repeater_master BUFx12f_ASAP7_75t_L
+set spine_band_margin 5.0
+set spine_level_pitch 0.54
+set spine_min_span 100.0
+set spine_excluded_pins {clk ring_clk test_mode scan_en scan_in*}
+
 # clock tree
 # the trunk's buffers stand about 220 um apart along the spine, so that each
 # stretch of clock wire stays short of the slew limit
@@ -90,6 +99,7 @@ set clock_layers M4-M7
 set route_layer_adjustments {}
 set route_hold_margin 5
 set route_repair_rounds 2
+set routed_hold_margin 5
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -67,3 +67,13 @@ proc slice_clock_arrivals {clock} {
   }
   return $found
 }
+
+# the slices' registers after the top's at the slow corner, in ps
+proc clock_balance {clock} {
+  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]]
+  set inside {}
+  dict for {slice corners} [slice_clock_arrivals $clock] {
+    lappend inside [tcl::mathop::+ {*}[dict get $corners slow]]
+  }
+  expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - $top}
+}

@@ -31,10 +31,17 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl $(route_che
 	$(call record_run,top_route,$(TOP))
 	cat $(TOP)/top_route.figures
 
+# the routed database repaired on extracted wires, as a scripted change
+eco-top: $(TOP)/5_3_eco.odb
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/top_eco.tcl $(routed_repair) $(route_check)
+	$(call run_stage,top_eco,$(TOP),$(TOP_BACKEND_ENV) ROUTED_REPAIR=$(routed_repair))
+	$(call record_run,top_eco,$(TOP))
+	cat $(TOP)/top_eco.figures
+
 # routed database, netlist and DEF, and the GDS merged with the kit's cells
 # and the slice's own GDS by KLayout
 gds-top: $(TOP)/final.gds
-$(TOP)/final.def: $(TOP)/5_2_route.odb flow/top_finish.tcl
+$(TOP)/final.def: $(TOP)/5_3_eco.odb flow/top_finish.tcl
 	$(call run_stage,top_finish,$(TOP),$(TOP_BACKEND_ENV))
 	$(call record_run,top_finish,$(TOP))
 	cat $(TOP)/top_finish.figures
@@ -43,4 +50,4 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/top_gds.py
 	  -rd slice_gds=$(SLICE)/final.gds -r flow/top_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 	tail -1 $(TOP)/gds.log
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top eco-top gds-top

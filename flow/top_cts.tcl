@@ -165,14 +165,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-proc clock_balance {clock} {
-  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]]
-  set inside {}
-  dict for {slice corners} [slice_clock_arrivals $clock] {
-    lappend inside [tcl::mathop::+ {*}[dict get $corners slow]]
-  }
-  expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - $top}
-}
 set delay_cells {}
 foreach clock $trunk_clocks {
   set gap [clock_balance $clock]

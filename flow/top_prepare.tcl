@@ -143,6 +143,38 @@ dict for {row members} $rows {
 set north_edge [um [[[lindex [dict get $rows north] 0] getBBox] yMin]]
 set south_edge [um [[[lindex [dict get $rows south] 0] getBBox] yMax]]
 
+# the spine's height, less a margin at each row of pins, is split into three
+# bands: the south row's merge chains, the buses to the slices and the north
+# row's merge chains. within a band, successive chains stand on successive
+# levels, so that the wires of neighbouring bits spread over the band's
+# tracks instead of crowding one line
+set band_height [expr {($north_edge - $south_edge - 2 * $spine_band_margin) / 3}]
+set band_levels [expr {int($band_height / $spine_level_pitch)}]
+proc band_y {band index} {
+  global south_edge spine_band_margin band_height band_levels spine_level_pitch
+  set bottom [expr {$south_edge + $spine_band_margin + [lsearch {south middle north} $band] * $band_height}]
+  expr {$bottom + ($index % $band_levels) * $spine_level_pitch}
+}
+set repeater_master [$db findMaster $spine_repeater_master]
+set repeaters {}
+# a repeater at x, y that takes over every load of net; returns its output
+proc spine_repeater {net x y name} {
+  global block repeater_master repeaters added
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [loads $net] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend repeaters $inst
+  incr added
+  return $output
+}
+
 # roots: OR gates whose output, through buffers that feed nothing else, is
 # not taken by another OR gate; the tree is rebuilt up to that net
 set roots {}
@@ -192,30 +224,31 @@ foreach entry $roots {
     incr removed
   }
 
-  # one chain a row, from its east end, each gate beside the pin it takes in;
-  # the rows meet where the old tree's root stood
+  # one chain a row, from its east end: a gate in each column at the pin's
+  # place along the spine, each followed by a repeater that drives the wire
+  # to the next column. the row's east end gets a repeater of its own
   set heads {}
   dict for {row members} $rows {
     set head "NULL"
-    set edge [expr {$row eq "north" ? $north_edge - $pin_keepout - 1.0 : $south_edge + $pin_keepout + 1.0}]
+    set y [band_y $row $rebuilt]
     foreach slice $members {
       set name [$slice getName]
       if {![dict exists $leaf_nets $name]} continue
       set net [dict get $leaf_nets $name]
+      set pin_x [um [[[dict get $by_slice $name] getBBox] xMin]]
       if {$head eq "NULL"} {
-        set head $net
+        set head [spine_repeater $net $pin_x $y merge_${rebuilt}_${name}_head]
         continue
       }
-      set pin_box [[dict get $by_slice $name] getBBox]
       set gate [odb::dbInst_create $block $or_master merge_${rebuilt}_$name]
       set output [odb::dbNet_create $block merge_${rebuilt}_${name}_net]
       [$gate findITerm A] connect $head
       [$gate findITerm B] connect $net
       [$gate findITerm Y] connect $output
-      $gate setLocation [ord::microns_to_dbu [um [$pin_box xMin]]] [ord::microns_to_dbu $edge]
+      $gate setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $y]
       $gate setPlacementStatus PLACED
       incr added
-      set head $output
+      set head [spine_repeater $output $pin_x $y merge_${rebuilt}_${name}_repeater]
     }
     if {$head ne "NULL"} {
       lappend heads $head
@@ -248,6 +281,136 @@ foreach net [lsort -unique $stale] {
 }
 puts "row merges rebuilt as chains: $rebuilt trees, $removed gates and buffers removed, $added gates added"
 
+# spine buses
+# a net between the top's logic and the slices is laid out as the plan's spine
+# bus: the buffers that placement put on it go, and a repeater stands in each
+# slice column that the net passes, in the spine's middle band at the place of
+# the bit's pins. the repeater drives the column's two slice pins and the
+# wire to the next column. nets that stay within one column are left to the
+# repairs, as are the clocks, the test controls and the scan chains
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc is_plain_buffer {inst} {
+  expr {[is_buffer $inst] && [$inst getName] ni $::spine_kept}
+}
+set spine_kept [lmap inst $repeaters {$inst getName}]
+
+# roots: nets driven by a cell other than a plain buffer, or by a port, that
+# reach a slice pin through plain buffers alone
+set spine_roots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[llength [lmap pattern $spine_excluded_pins {expr {[string match $pattern $pin] ? 1 : [continue]}}]]} continue
+    set net [$iterm getNet]
+    while {[set source [driver_pin $net]] ne "NULL" && [is_plain_buffer [$source getInst]]} {
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    dict set spine_roots [$net getName] $net
+  }
+}
+
+set spine_nets 0
+set spine_removed 0
+set spine_added 0
+dict for {name root} $spine_roots {
+  # the tree of plain buffers behind the root, and its loads
+  set tree_buffers {}
+  set slice_loads {}
+  set other_loads {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_plain_buffer $inst]} {
+        lappend tree_buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slice_loads $iterm
+      } else {
+        lappend other_loads $iterm
+      }
+    }
+  }
+  set source [driver_pin $root]
+  if {$source ne "NULL" && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  if {$source ne "NULL"} {
+    set box [$source getBBox]
+  } elseif {[llength [$root getBTerms]]} {
+    set box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+  } else {
+    continue
+  }
+  set root_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set columns {}
+  foreach iterm $slice_loads {
+    dict lappend columns [format %.3f [um [[$iterm getBBox] xMin]]] $iterm
+  }
+  set xs [lsort -real [dict keys $columns]]
+  set span [expr {max(abs([lindex $xs end] - $root_x), abs([lindex $xs 0] - $root_x))}]
+  if {$span < $spine_min_span} continue
+
+  # the old buffers go, and every load returns to the root
+  foreach inst $tree_buffers {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    incr spine_removed
+  }
+  foreach iterm [concat $slice_loads $other_loads] {
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+
+  # a chain east and a chain west of the root, a repeater in each column
+  set east {}
+  set west {}
+  foreach x $xs {
+    if {$x >= $root_x} {
+      lappend east $x
+    } else {
+      set west [linsert $west 0 $x]
+    }
+  }
+  foreach chain [list $east $west] {
+    set head $root
+    set index 0
+    foreach x $chain {
+      set inst [odb::dbInst_create $block $repeater_master spine_${spine_nets}_$index]
+      set output [odb::dbNet_create $block spine_${spine_nets}_${index}_net]
+      [$inst findITerm A] connect $head
+      [$inst findITerm Y] connect $output
+      foreach iterm [dict get $columns $x] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [band_y middle $spine_nets]]
+      $inst setPlacementStatus PLACED
+      lappend repeaters $inst
+      set head $output
+      incr index
+      incr spine_added
+    }
+    incr spine_nets
+  }
+}
+puts "spine buses: $spine_nets chains, $spine_removed buffers removed, $spine_added repeaters added"
+
 # pin strips
 # a strip in front of each slice's pins is cleared of cells, which leaves the
 # first tracks to the wires that leave the pins. the blockages go again after
@@ -264,6 +427,7 @@ foreach inst [$block getInsts] {
   lappend strips [create_blockage -region [list [um [$box xMin]] $y0 [um [$box xMax]] [expr {$y0 + $pin_keepout}]]]
 }
 
+set_dont_touch [get_cells [lmap inst $repeaters {$inst getName}]]
 source flow/supplies.tcl
 detailed_placement
 foreach strip $strips {

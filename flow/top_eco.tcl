@@ -1,0 +1,69 @@
+# the routed top changed as a script on its database: the top's registers
+# rebalanced against the slices on extracted wires, then setup and hold
+# repaired, each change routed again
+source flow/load.tcl
+source flow/slice_clock.tcl
+set results $::env(RESULTS)
+set_thread_count 8
+read_db $results/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# clock balance on routed wires
+# the trunks to the slices come out slower once routed than the estimate that
+# balanced them at the tree, so the top's registers take the difference as
+# further delay buffers ahead of their trees
+global_route -start_incremental
+set balance_cells {}
+foreach clock $trunk_clocks {
+  set gap [clock_balance $clock]
+  puts [format "%s: slice registers after the top's by %.1f ps on routed wires" $clock $gap]
+  set heads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "${clock}_trunk_root" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  set added 0
+  while {$gap > $clock_balance_tolerance && $added < $clock_delay_limit} {
+    # the tree's cells are dont_touch, which insert_buffer honours at its load
+    set held [get_cells [lmap pin $heads {file dirname $pin}]]
+    unset_dont_touch $held
+    set cell [insert_buffer -load_pins [get_pins $heads] -buffer_cell $clock_delay_buffer \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance_net]
+    set_dont_touch $held
+    set name [get_full_name $cell]
+    lappend balance_cells $name
+    set heads [list $name/A]
+    incr added
+    set gap [clock_balance $clock]
+  }
+  puts [format "%s: %.1f ps after %d delay buffers" $clock $gap $added]
+}
+if {[llength $balance_cells]} {
+  set_dont_touch [get_cells $balance_cells]
+}
+source flow/supplies.tcl
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach clock $trunk_clocks {
+  puts [format "%s: slice registers after the top's by %.1f ps, routed again" $clock [clock_balance $clock]]
+}
+
+# setup and hold on extracted wires
+source $::env(ROUTED_REPAIR)
+source $::env(ROUTE_CHECK)
+write_db $results/5_3_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_3_eco.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $results/5_3_eco.spef
+}
+source flow/report.tcl
+source flow/clock_report.tcl
+source flow/top_clock_report.tcl
