@@ -489,7 +489,7 @@ module bisf_tb;
         end
         commit_open = 1'b0;
         model.commit(cmt_addr, commit_mask0, commit_data0, cmt_mask, cmt_data, commit_t0);
-        model.commit_log.push_back('{t: commit_t0, addr: cmt_addr});
+        model.commit_log.push_back('{t: commit_t0, addr: cmt_addr, latency: model.last_latency});
       end
     end else if (commit_open && cycle == commit_t0 + 1) begin
       fail($sformatf("beat 1 of the commit of line %012h did not follow beat 0", commit_addr0));
@@ -1922,18 +1922,44 @@ module bisf_tb;
     end
   endtask
 
+  // a write miss sent while other work of its slice only waits, with nothing else in flight
+  task automatic timed_miss_beside_waiting(line_t a, output longint latency);
+    int mark;
+    int waited;
+    mark = model.commit_log.size();
+    send_write(a, 0);
+    waited = 0;
+    while (model.commit_cycle(mark, a) < 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("a write miss of line %012h beside waiting work did not commit", a));
+      end
+    end
+    latency = model.commit_log[model.commit_log.size() - 1].latency;
+  endtask
+
+  // in every slice each way of one set is held by a write waiting for BIRsp, and a ninth read waits
+  // for a hold to be released without passing l0 meanwhile, so write misses of the slice keep
+  // their uncontended latency
+  localparam int FULL_SET = 99;
+  localparam int BESIDE_MISSES = 8;
+
   task automatic collide_full_set();
-    line_t f[8];
-    line_t z;
-    logic [15:0] tag;
+    line_t f[SLICES][8];
+    line_t z[SLICES];
+    logic [15:0] tag[SLICES];
     int mark;
     int commit_mark;
     int completion_mark;
     longint t_read;
     longint t_commit;
-    for (int i = 0; i < 8; i++) begin
-      f[i] = set_line(1, 99, i);
-      send_read(1'b0, i + 2, f[i]);
+    longint latency;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        f[s][i] = set_line(s, FULL_SET, i);
+        send_read(1'b0, i + 2, f[s][i]);
+      end
     end
     wait_quiet();
 
@@ -1941,51 +1967,72 @@ module bisf_tb;
     hold_answers = 1'b1;
     mark = model.bisnp_log.size();
     commit_mark = model.commit_log.size();
-    for (int i = 0; i < 8; i++) begin
-      send_write(f[i], 0);
-    end
-    for (int waited = 0; model.bisnp_log.size() < mark + 8; waited++) begin
-      wait_cycles(1);
-      if (waited > 2000) begin
-        fail("writes to a full set did not all snoop");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        send_write(f[s][i], 0);
       end
     end
+    wait_bisnp_count(mark + 8 * SLICES, "writes to a full set in every slice");
     hold_answers = 1'b0;
 
     // a ninth read waits for a hold to be released
-    z = set_line(1, 99, 30);
-    tag = next_read_tag[15];
     completion_mark = model.completion_log.size();
-    send_read(1'b0, 15, z);
+    for (int s = 0; s < SLICES; s++) begin
+      z[s] = set_line(s, FULL_SET, 30);
+      tag[s] = next_read_tag[15];
+      send_read(1'b0, 15, z[s]);
+    end
     wait_cycles(300);
-    if (model.read_tracked_cycle(completion_mark, 15, tag) >= 0) begin
-      fail("a read into a set with every way held was tracked");
-    end
-    if (model.bisnp_log.size() != mark + 8) begin
-      fail("a read into a set with every way held sent a BISnp");
-    end
-    release_answers(f[3], 1'b0);
-    t_read = -1;
-    for (int waited = 0; t_read < 0; waited++) begin
-      wait_cycles(1);
-      t_read = model.read_tracked_cycle(completion_mark, 15, tag);
-      if (waited > 2000) begin
-        fail("a read into a full set was not tracked after a hold was released");
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.read_tracked_cycle(completion_mark, 15, tag[s]) >= 0) begin
+        fail($sformatf("a read into a set of slice %0d with every way held was tracked", s));
       end
     end
-    t_commit = model.commit_cycle(commit_mark, f[3]);
-    if (t_commit < 0 || t_read < t_commit) begin
-      fail($sformatf("a read into a full set was tracked in cycle %0d, before the write that freed a way committed (%0d)", t_read, t_commit));
+    if (model.bisnp_log.size() != mark + 8 * SLICES) begin
+      fail("a read into a set with every way held sent a BISnp");
     end
-    if (model.bisnp_log.size() != mark + 8) begin
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < BESIDE_MISSES; k++) begin
+        timed_miss_beside_waiting(make_line(s, FULL_SET + 1 + k, 35'(random64())), latency);
+        if (latency != MISS_LATENCY) begin
+          fail($sformatf("a write miss in slice %0d beside a read that waits for a held set left on cmt_ %0d cycles after wreq_, expected %0d",
+                         s, latency, MISS_LATENCY));
+        end
+        wait_cycles(5);
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      release_answers(f[s][3], 1'b0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      t_read = -1;
+      for (int waited = 0; t_read < 0; waited++) begin
+        wait_cycles(1);
+        t_read = model.read_tracked_cycle(completion_mark, 15, tag[s]);
+        if (waited > 2000) begin
+          fail($sformatf("a read into a full set of slice %0d was not tracked after a hold was released", s));
+        end
+      end
+      t_commit = model.commit_cycle(commit_mark, f[s][3]);
+      if (t_commit < 0 || t_read < t_commit) begin
+        fail($sformatf("a read into a full set of slice %0d was tracked in cycle %0d, before the write that freed a way committed (%0d)", s, t_read, t_commit));
+      end
+    end
+    if (model.bisnp_log.size() != mark + 8 * SLICES) begin
       fail("a read into a full set evicted a line instead of taking the freed way");
     end
-    release_answers(z, 1'b1);
+    release_answers('0, 1'b1);
     wait_quiet();
     mark = model.bisnp_log.size();
-    send_write(z, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      send_write(z[s], 0);
+    end
     wait_quiet();
-    model.expect_bisnp(mark, z, 1'b0, 16'h8000, 1'b0, "a write to the line that took a freed way");
+    for (int s = 0; s < SLICES; s++) begin
+      model.expect_bisnp(mark, z[s], 1'b0, 16'h8000, 1'b0, $sformatf("a write to the line that took a freed way in slice %0d", s));
+    end
   endtask
 
   task automatic collide_owners();

@@ -159,6 +159,7 @@ package bisf_tb_pkg;
   typedef struct {
     longint t;
     line_t addr;
+    longint latency;
   } commit_record_t;
 
   typedef struct {
