@@ -51,3 +51,22 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/top_gds.py
 	tail -1 $(TOP)/gds.log
 
 .PHONY: cts-top route-top eco-top gds-top
+
+# hand-off views of the unit: GDS, abstract, Liberty of each corner from a
+# session of its own, netlist, parasitics and the constraints of each mode,
+# with the slice's views beside them
+HANDOFF := $(BUILD)/handoff
+views: $(HANDOFF)/bisf_top.lef
+$(HANDOFF)/bisf_top.lef: $(TOP)/final.gds flow/top_views.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=slow,top_views_slow)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=fast,top_views_fast)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=typical,top_views_typical)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=func,top_views_func)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=shift,top_views_shift)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=bist,top_views_bist)
+	cp $(TOP)/final.gds $(HANDOFF)/bisf_top.gds
+	mkdir -p $(HANDOFF)/bisf_slice
+	cp $(TOP_SLICE_VIEWS)/* $(SLICE)/final.gds $(HANDOFF)/bisf_slice/
+	ls $(HANDOFF) $(HANDOFF)/bisf_slice
+
+.PHONY: views
