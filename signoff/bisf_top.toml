@@ -96,3 +96,62 @@ VSS = [
   ["M9", 350.0, 320.0], ["M9", 400.0, 320.0], ["M9", 450.0, 320.0], ["M9", 500.0, 320.0], ["M9", 550.0, 320.0],
   ["M9", 600.0, 320.0], ["M9", 650.0, 320.0], ["M9", 700.0, 320.0],
 ]
+
+# lockup latches at the chain heads and where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_head_*", "scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock is low, so that a chain's first flop or a change of clock edge takes the previous bit one phase late"
+
+# register ring end
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_node.ack_q", "u_regs.u_node.request_n_q"]
+reason = "the ring end's request and acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_node.held_error", "u_regs.u_node.held_rdata"]
+reason = "the answer is held from the access until the acknowledge has been seen in the ring domain through its synchronizer, which enables the ring register that takes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_node.hold_addr", "u_regs.u_node.hold_wdata", "u_regs.u_node.hold_write"]
+reason = "the access is held in the ring domain from before the request falls until the acknowledge returns, and the core side takes it only on the request seen through its synchronizer"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.reset_q"]
+reason = "the core reset asserts asynchronously and releases through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.reset_q"]
+reason = "the ring reset asserts asynchronously and releases through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_stage_q"]
+reason = "the core reset level is sampled in the ring domain through two-stage synchronizers, which a ring reset leaves running"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_epoch.u_ring_reset_sync.sync_q"]
+reason = "the epoch register samples the ring reset level in the core domain through a two-stage synchronizer, to tell a whole-unit reset from a core reset alone"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset.core_stage_q", "u_reset.ring_stage_q"]
+reason = "the stage register behind each reset synchronizer sees an assert through the synchronizer's asynchronous clear; on release its input comes from the synchronizer's last stage, already in its own clock domain"
+
+# scan links between the levels
+[[crossing]]
+scheme = "other"
+from = ["u_completion_north.u_arbiter.grant_q[3]", "u_response.rsp_valid_q", "u_snoop.u_arbiter.credits_q[7]", "u_write_ingress.g_entry[3].entry_data_q[237]", "u_write_ingress.head_data_q[189]", "u_slice_*.scan_out"]
+to = ["u_slice_*.scan_in"]
+reason = "scan chain links into the slices: outside shift scan_en is 0, so the slice chain's head latch passes a value that no flop takes; in shift every clock runs from one tester edge"
