@@ -32,6 +32,7 @@ include scripts/checks.mk
 include scripts/gate_bist.mk
 include scripts/physical.mk
 include scripts/flat_timing.mk
+include scripts/scan_shift.mk
 
 # continuous integration steps, run by .ci/run
 ci-signoff:
@@ -46,7 +47,7 @@ SIGNOFF_FINAL = SCAN_NETLIST=$(BUILD)/flow/bisf_slice/final.v CELLS_SLICE_DEF=$(
   CELLS_TOP_DEF=$(BUILD)/flow/bisf_top/final.def RESET_X_SLICE_NETLIST=$(BUILD)/flow/bisf_slice/final.v \
   RESET_X_TOP_NETLIST=$(BUILD)/flow/bisf_top/final.v IR_SLICE_REPORT=$(BUILD)/signoff/bisf_slice/report.json \
   IR_TOP_REPORT=$(BUILD)/signoff/bisf_top/report.json
-SIGNOFF_OWN_CHECKS = scan-shift-slice reset-x reset-x-netlist check-floorplan-slice check-cells-slice check-cells-top \
+SIGNOFF_OWN_CHECKS = scan-shift-slice scan-shift-unit reset-x reset-x-netlist check-floorplan-slice check-cells-slice check-cells-top \
   check-physical flat-timing gate-bist
 signoff: views
 	@failed=""; \

@@ -1,21 +1,17 @@
-// shift test of the stitched slice netlist: a random pattern goes in at every
-// scan_in and must come out at its scan_out exactly one chain length later.
+// shift test of a stitched netlist: a random pattern goes in at every scan_in
+// and must come out at its scan_out exactly one chain length later.
 // every scan flop drives the next one from QN, so a chain of odd length
 // returns the pattern inverted; lockup latches pass it in the same cycle
 `timescale 1ns / 1ps
 module scan_shift_tb;
-  localparam int CHAINS = 8;
-  localparam int EXTRA = 256;
-  localparam int MAX_LENGTH = 4096;
-
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic scan_en = 1'b1;
-  logic test_mode = 1'b1;
-  logic rst_n = 1'b1;
-  logic ring_rst_n = 1'b1;
-  logic [CHAINS-1:0] scan_in = '0;
-  wire [CHAINS-1:0] scan_out;
+  logic clk;
+  logic ring_clk;
+  logic scan_en;
+  logic test_mode;
+  logic rst_n;
+  logic ring_rst_n;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
 
   bisf_slice dut (
     .clk        (clk),
@@ -27,6 +23,43 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  scan_shift_check #(.MAX_LENGTH(4096)) check (
+    .clk        (clk),
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+endmodule
+
+module scan_shift_check #(
+  parameter int CHAINS = 8,
+  parameter int MAX_LENGTH = 4096
+) (
+  output logic clk,
+  output logic ring_clk,
+  output logic rst_n,
+  output logic ring_rst_n,
+  output logic scan_en,
+  output logic test_mode,
+  output logic [CHAINS-1:0] scan_in,
+  input  wire [CHAINS-1:0] scan_out
+);
+  localparam int EXTRA = 256;
+
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_in = '0;
+  end
 
   // shift mode runs both clocks at 100 MHz from the same tester edge
   always #5 clk = ~clk;
