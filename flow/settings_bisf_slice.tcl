@@ -27,11 +27,14 @@ set pin_layers {M3 M5}
 set pin_end_gap 1.0
 
 # power grid
+# the M5 straps stand 2.7 um apart, so that no rail runs more than about
+# 2.7 um to a strap, also beside the macros, where the straps over a macro
+# reach no rail; at 5.4 um the slice's own drop was 1.04%, twice its share
 set rail_layers {M1 M2}
 set strap_layers {M5 M6}
 set strap_width {0.12 0.288}
 set strap_spacing {0.072 0.096}
-set strap_pitch {5.4 5.4}
+set strap_pitch {2.7 5.4}
 set strap_offset {0.3 0.513}
 set supply_pin_layer M6
 
