@@ -42,10 +42,10 @@ lef = "build/flow/bisf_slice/views/bisf_slice.lef"
 lib = { slow = "build/flow/bisf_slice/views/bisf_slice_slow.lib", fast = "build/flow/bisf_slice/views/bisf_slice_fast.lib", typical = "build/flow/bisf_slice/views/bisf_slice_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the top's segment and each slice's chain, whose scan inputs are rewired then"
 
 # the unit is fed at 16 um bump pads on a 50 um pitch for each rail (VDD
 # columns at x = 25 + 50 i, VSS at x = 50 + 50 i, rows at y = 20 + 50 j), a
