@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from the final routed databases.
+``make views`` builds the hand-off views of both levels from the final routed databases into ``build/handoff`` (the slice's under ``bisf_slice/``). Each Liberty model is written in a session with only its corner loaded, from constraints without driving cells, so that the fast model carries the fast corner's clock to output and no driver delay of the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +22,18 @@ Hand-off views
    * - Netlist
      - The final Verilog netlist of each level, with scan chains and BIST collars.
    * - SPEF
-     - The extracted parasitics of each level, at maximum RC (used with SS) and minimum RC (used with FF).
+     - The extracted parasitics of each level. The kit has one set of extraction rules, which serves every corner.
    * - SDC
-     - The constraints of each level in each mode (``func``, ``shift``, ``bist``).
+     - The constraints of ``bisf_top`` in each mode (``func``, ``shift``, ``bist``), written as the timer reads them.
 
 The SRAM views are typical only. Timing in the Liberty models therefore rests on those views with a 10% derate, and figures taken from it are estimates where an SRAM is on the path.
 
 Spine pin order
 ---------------
 
-The slice's ports all lie on its spine edge in one order, which every instance shares. The order is defined once, in the flow's pin list. The slice's pin placement and the top's spine routing both read that list, and the table of the order is generated from it. The generated table is to be included in this section when the views are built.
+The slice's ports all lie on its spine edge in one order, which every instance shares. The order is defined once, in the flow's pin list. The slice's pin placement, the top's floorplan check and the top's spine buses all read that list, and the table below is generated from it. Position 0 is at the west end of the spine edge in the slice's own coordinates. The south row is mirrored about the spine, so the order runs west to east in both rows.
+
+.. include:: spine_order.rst
 
 Slice port budgets
 ------------------
