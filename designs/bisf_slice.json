@@ -83,7 +83,14 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=collisions",
+      "+test=errors",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=faults +stuck_way=u_slice_3.u_way_5.u_mem +stuck_payload=u_slice_6.u_payload.u_mem +stuck_tracker=u_slice_0.u_tracker_1.u_mem"
     ],
     "timescale": "1ns/1ps"
   },

@@ -287,6 +287,14 @@ module bisf_tb;
     ring_in_data = '0;
   end
 
+  // the design's own assertions start when the first core reset ends: from
+  // a random start they would judge state that no reset has cleared yet
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   function automatic void fail(string reason);
     bench_fail($sformatf("[%s cycle %0d] %s", test_name, cycle, reason));
   endfunction
@@ -720,6 +728,24 @@ module bisf_tb;
     birsp_credits[lane]--;
   endfunction
 
+  // a stream of responses to trackers that wait for nothing, on every lane into one slice
+  bit flood_on = '0;
+  int flood_slice = '0;
+  int flood_sent = '0;
+
+  function automatic void flood_lanes(ref bit [7:0] used);
+    logic [5:0] tracker;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (birsp_credits[lane] > 0) begin
+        // tracker numbers that no tracker carries: 28 to 31 and above 39
+        tracker = (lane < 4) ? 6'(TRACKERS + lane) : 6'(40 + 3 * lane);
+        used[lane] = 1'b1;
+        put_lane(lane, 1'(lane), random_range(0, HOSTS - 1), {2'(model.epoch), 3'(flood_slice), tracker});
+        flood_sent++;
+      end
+    end
+  endfunction
+
   // a run may fix the answer to BISnpData for a line, else it is drawn
   bit keep_choice[line_t];
 
@@ -744,6 +770,9 @@ module bisf_tb;
     used = '0;
     if (in_reset || !unit_ready) begin
       return;
+    end
+    if (flood_on) begin
+      flood_lanes(used);
     end
     i = 0;
     while (i < raw_queue.size()) begin
@@ -983,13 +1012,17 @@ module bisf_tb;
     end
   endtask
 
+  function automatic logic [15:0] saturated(int count);
+    return (count > 16'hffff) ? 16'hffff : 16'(count);
+  endfunction
+
   // every error counter of the unit against the errors that the run caused
   task automatic check_error_counters(string what);
-    expect_reg(0, REG_STALE_RESPONSES, 16'(expected_stale), {what, ": STALE_RESPONSES"});
+    expect_reg(0, REG_STALE_RESPONSES, saturated(expected_stale), {what, ": STALE_RESPONSES"});
     for (int s = 0; s < SLICES; s++) begin
-      expect_reg(s + 1, REG_ECC_CORRECTED, 16'(expected_corrected[s]), $sformatf("%s: ECC_CORRECTED of slice %0d", what, s));
-      expect_reg(s + 1, REG_ECC_UNCORRECTABLE, 16'(expected_uncorrectable[s]), $sformatf("%s: ECC_UNCORRECTABLE of slice %0d", what, s));
-      expect_reg(s + 1, REG_PROTOCOL_ERRORS, 16'(expected_protocol[s]), $sformatf("%s: PROTOCOL_ERRORS of slice %0d", what, s));
+      expect_reg(s + 1, REG_ECC_CORRECTED, saturated(expected_corrected[s]), $sformatf("%s: ECC_CORRECTED of slice %0d", what, s));
+      expect_reg(s + 1, REG_ECC_UNCORRECTABLE, saturated(expected_uncorrectable[s]), $sformatf("%s: ECC_UNCORRECTABLE of slice %0d", what, s));
+      expect_reg(s + 1, REG_PROTOCOL_ERRORS, saturated(expected_protocol[s]), $sformatf("%s: PROTOCOL_ERRORS of slice %0d", what, s));
     end
   endtask
 
@@ -1905,9 +1938,12 @@ module bisf_tb;
     if (!sharers.exists(victim2) || model.bisnp_log[mark].hosts != sharers[victim2]) begin
       fail($sformatf("the second eviction names line %012h with hosts %04h", victim2, model.bisnp_log[mark].hosts));
     end
+    timed_misses_beside_eviction(6, 201, "an eviction");
     commit_mark = model.commit_log.size();
     send_write(victim2, 0);
-    wait_cycles(300);
+    wait_cycles(100);
+    timed_misses_beside_eviction(6, 205, "an eviction and a write to its victim");
+    wait_cycles(200);
     if (model.commit_cycle(commit_mark, victim2) >= 0) begin
       fail("a write to a line being evicted committed before the eviction's BIRsp");
     end
@@ -1919,6 +1955,18 @@ module bisf_tb;
     end
     if (model.commit_cycle(commit_mark, victim2) <= t_release) begin
       fail("a write to a line being evicted committed before the eviction's BIRsp");
+    end
+  endtask
+
+  // write misses to other sets of a slice whose eviction waits for BIRsp keep the uncontended latency
+  task automatic timed_misses_beside_eviction(int slice, int first_set, string what);
+    longint latency;
+    for (int k = 0; k < 2; k++) begin
+      timed_miss_beside_waiting(make_line(slice, first_set + k, 35'(random64())), latency);
+      if (latency != MISS_LATENCY) begin
+        fail($sformatf("a write miss in slice %0d beside %s left on cmt_ %0d cycles after wreq_, expected %0d", slice, what, latency, MISS_LATENCY));
+      end
+      wait_cycles(5);
     end
   endtask
 
@@ -2574,6 +2622,10 @@ module bisf_tb;
 
     // the clean way of line z is still used as usual
     mark = model.bisnp_log.size();
+    send_read(1'b0, 7, z);
+    wait_quiet();
+    model.expect_bisnp(mark, z, 1'b1, 16'hff7f, 1'b1, "a shared read of a line with its own way in a set with a U way");
+    mark = model.bisnp_log.size();
     send_write(z, 0);
     wait_quiet();
     model.expect_bisnp(mark, z, 1'b0, 16'hffff, 1'b0, "a write to a line with its own way in a set with a U way");
@@ -2876,6 +2928,48 @@ module bisf_tb;
     end
   endtask
 
+  // the last BIRsp of a write hit and a write that meets a single-bit error, timed so that the update of the
+  // first reaches l0 just as the second leaves l1 and the update waits out the correction; slice s sends
+  // the write s cycles after the answer
+  task automatic errors_update_beside_correction();
+    line_t a[SLICES];
+    line_t x[SLICES];
+    int mark;
+    for (int s = 0; s < SLICES; s++) begin
+      used_sets[s] = '0;
+      a[s] = fresh_line(s);
+      x[s] = fresh_line(s);
+      send_read(1'b0, s, a[s]);
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_write(s + 1, REG_ERR_INJECT, inject_value(7 * s + 2, 0, 1'b0));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      send_read(1'b0, s + 8, x[s]);
+    end
+    wait_quiet();
+    hold_answers = 1'b1;
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < SLICES; s++) begin
+      send_write(a[s], 0);
+    end
+    wait_bisnp_count(mark + SLICES, "writes held before a correction");
+    hold_answers = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      release_answers(a[s], 1'b0, 1);
+      wait_cycles(s);
+      send_write(x[s], 0);
+      wait_cycles(60);
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      model.expect_bisnp(mark, a[s], 1'b0, 16'(1) << s, 1'b0, $sformatf("a write held beside a correction in slice %0d", s));
+      model.expect_bisnp(mark, x[s], 1'b0, 16'(1) << (s + 8), 1'b0, $sformatf("a write that met a flip in slice %0d", s));
+      expected_corrected[s]++;
+    end
+  endtask
+
   task automatic test_errors();
     start_unit();
     errors_single_bit();
@@ -2885,6 +2979,7 @@ module bisf_tb;
     errors_stale();
     errors_protocol_lanes();
     errors_ecc_sweep();
+    errors_update_beside_correction();
     check_error_counters("after the errors");
   endtask
 
@@ -2924,6 +3019,46 @@ module bisf_tb;
     if (lost || (core_quiet && (error || !value[0]))) begin
       fail($sformatf("%s: a ring read in the fourth ring_clk cycle after the ring reset returned %04h (error %0d, lost %0d)", what, value, error, lost));
     end
+  endtask
+
+  // a write header to slice 0 and a ring reset where its data flit would follow: the access is dropped
+  // without a response and the register keeps its value, which is not the reset value
+  localparam logic [15:0] HEADER_LIMIT = 16'd9;
+
+  task automatic ring_reset_after_header();
+    logic [15:0] value;
+    bit error;
+    bit lost;
+    reg_write(1, REG_TRACKER_LIMIT, HEADER_LIMIT);
+    ring_taken = 1'b1;
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b01, 1'b0, 4'd1, 1'b0, REG_TRACKER_LIMIT};
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'(random32());
+    ring_rst_n = 1'b0;
+    // eight cycles in reset, then the three ignored cycles
+    for (int i = 0; i < 11; i++) begin
+      if (i == 8) begin
+        ring_rst_n = 1'b1;
+      end
+      if (i > 0) begin
+        ring_in_valid = 1'(random32());
+        ring_in_data = 16'(random32());
+      end
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_taken = 1'b0;
+    ring_access(1'b0, 1, REG_TRACKER_LIMIT, 16'h0, 1'b1, error, value, lost);
+    if (lost || error || value != HEADER_LIMIT) begin
+      fail($sformatf("a write header cut off by a ring reset: TRACKER_LIMIT of slice 0 then read %04h (error %0d, lost %0d), before %04h",
+                     value, error, lost, HEADER_LIMIT));
+    end
+    reg_write(1, REG_TRACKER_LIMIT, 16'(TRACKERS));
   endtask
 
   task automatic core_reset_and_recover(int cycles, bit read_epoch, string what);
@@ -3007,6 +3142,7 @@ module bisf_tb;
         ring_reset_then_access(8, 1'b1, "ring reset in mid-access");
       end
     join
+    ring_reset_after_header();
     wait_cycles(1500);
 
     // both resets at their minimum lengths together, in three overlaps
@@ -3096,6 +3232,72 @@ module bisf_tb;
     wait_quiet(100000);
   endtask
 
+  // stuck cells, and a stream of protocol errors
+
+  // BIST_RESULT bits of the macros that the run's plusargs give a stuck cell
+  function automatic logic [10:0] stuck_macros(int slice);
+    string target;
+    int s;
+    int m;
+    logic [10:0] bits;
+    bits = '0;
+    if ($value$plusargs("stuck_way=%s", target) && $sscanf(target, "u_slice_%d.u_way_%d.u_mem", s, m) == 2 && s == slice) begin
+      bits[m] = 1'b1;
+    end
+    if ($value$plusargs("stuck_payload=%s", target) && $sscanf(target, "u_slice_%d.u_payload.u_mem", s) == 1 && s == slice) begin
+      bits[8] = 1'b1;
+    end
+    if ($value$plusargs("stuck_tracker=%s", target) && $sscanf(target, "u_slice_%d.u_tracker_%d.u_mem", s, m) == 2 && s == slice) begin
+      bits[9 + m] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  localparam int FLOOD_SLICE = 2;
+  localparam int FLOOD_RESPONSES = 65536 + 64;
+
+  task automatic test_faults();
+    logic [15:0] control;
+    logic [15:0] value;
+    int stuck;
+    start_unit();
+    stuck = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      stuck += $countones(stuck_macros(s));
+    end
+    if (stuck == 0) begin
+      fail("the run names no stuck cell (+stuck_way, +stuck_payload or +stuck_tracker)");
+    end
+
+    // the march finds exactly the stuck cells, while the responses flow
+    reg_write(0, REG_BIST_CONTROL, 16'h0001);
+    flood_slice = FLOOD_SLICE;
+    flood_on = 1'b1;
+    wait_bist_done(control);
+    if (control[2:1] != 2'b01) begin
+      fail($sformatf("BIST_CONTROL reads %04h after a run with stuck cells, expected done without refusal", control));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(s + 1, REG_BIST_RESULT, value);
+      if (value != {5'd0, stuck_macros(s)}) begin
+        fail($sformatf("BIST_RESULT of slice %0d reads %04h, the stuck cells give %04h", s, value, {5'd0, stuck_macros(s)}));
+      end
+    end
+
+    // PROTOCOL_ERRORS holds at 0xFFFF
+    while (flood_sent < FLOOD_RESPONSES) begin
+      @(cycle_done);
+    end
+    flood_on = 1'b0;
+    wait_cycles(20);
+    expected_protocol[FLOOD_SLICE] += flood_sent;
+    expect_reg(FLOOD_SLICE + 1, REG_PROTOCOL_ERRORS, saturated(expected_protocol[FLOOD_SLICE]),
+               $sformatf("PROTOCOL_ERRORS after %0d responses to trackers that wait for nothing", flood_sent));
+    expect_reg(FLOOD_SLICE + 2, REG_PROTOCOL_ERRORS, 16'h0, "PROTOCOL_ERRORS of the next slice");
+    expect_reg(0, REG_STALE_RESPONSES, 16'h0, "STALE_RESPONSES after a stream of current responses");
+    short_traffic(10, 4);
+  endtask
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3123,6 +3325,7 @@ module bisf_tb;
       "errors": test_errors();
       "resets": test_resets();
       "random": test_random();
+      "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

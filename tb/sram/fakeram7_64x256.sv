@@ -9,11 +9,25 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
+  // +stuck_payload=PATH: the last bit of the last word of the macro at PATH stores one,
+  // a cell that no function uses and only the memory BIST finds
+  logic [255:0] stuck_cell;
+  string cell_path = $sformatf("%m");
+  string target;
+
+  initial begin
+    stuck_cell = '0;
+    if ($value$plusargs("stuck_payload=%s", target) && cell_path.len() >= target.len()
+        && cell_path.substr(cell_path.len() - target.len(), cell_path.len() - 1) == target) begin
+      stuck_cell[255] = 1'b1;
+    end
+  end
+
   // a write replaces the word, and the read port returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in | ((addr_in == 6'd63) ? stuck_cell : 256'd0);
       end
       rd_out <= mem[addr_in];
     end

@@ -9,11 +9,25 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  // +stuck_way=PATH: the last bit of the last word of the macro at PATH stores one,
+  // a cell that no function uses and only the memory BIST finds
+  logic [63:0] stuck_cell;
+  string cell_path = $sformatf("%m");
+  string target;
+
+  initial begin
+    stuck_cell = '0;
+    if ($value$plusargs("stuck_way=%s", target) && cell_path.len() >= target.len()
+        && cell_path.substr(cell_path.len() - target.len(), cell_path.len() - 1) == target) begin
+      stuck_cell[63] = 1'b1;
+    end
+  end
+
   // a write replaces the word, and the read port returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in | ((addr_in == 8'd255) ? stuck_cell : 64'd0);
       end
       rd_out <= mem[addr_in];
     end
