@@ -15,8 +15,24 @@ module fakeram_32x46 (
   string cell_path = $sformatf("%m");
   string target;
 
+  // a flattened netlist may escape the macro's name or prefix it with u_ once
+  // more, which the comparison leaves out
+  function automatic string plain_path(string path);
+    string plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+      if (plain.len() >= 4 && plain.substr(plain.len() - 4, plain.len() - 1) == "u_u_") begin
+        plain = plain.substr(0, plain.len() - 3);
+      end
+    end
+    return plain;
+  endfunction
+
   initial begin
     stuck_cell = '0;
+    cell_path = plain_path(cell_path);
     if ($value$plusargs("stuck_tracker=%s", target) && cell_path.len() >= target.len()
         && cell_path.substr(cell_path.len() - target.len(), cell_path.len() - 1) == target) begin
       stuck_cell[45] = 1'b1;
