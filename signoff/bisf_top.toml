@@ -47,6 +47,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the top's segment and each slice's chain, whose scan inputs are rewired then"
 
+# each slice draws the power of its own sign-off run (route-2, 62.8 mW, of
+# which 53 mW in its SRAMs), which its timing view does not state
+[power.macro_mw]
+bisf_slice = 62.8
+
 # the unit is fed at 16 um bump pads on a 50 um pitch for each rail (VDD
 # columns at x = 25 + 50 i, VSS at x = 50 + 50 i, rows at y = 20 + 50 j), a
 # source point on the M9 strap under each pad
