@@ -423,7 +423,7 @@ At the west end about 1,600 signals run along the spine.
    * - Total
      - 1,607
 
-The spine runs east to west on M4 (0.048 um pitch) and M6 (0.064 um pitch), 20.8 + 15.6 = 36.5 tracks per um. At an estimated 60% of them usable, about 22 per um, the buses need 1,607 / 22 = 73 um of the 80.8 um spine. The long buses use M6, about 360 ps over 700 um at SS (estimate).
+The spine runs east to west on M4 (0.048 um pitch) and M6 (0.064 um pitch), 20.8 + 15.6 = 36.5 tracks per um. At an estimated 60% of them usable, about 22 per um, the buses need 1,607 / 22 = 73 um of the 80.8 um spine. The long buses use M6, about 360 ps over 700 um at SS (estimate). Each bus into the slices has a ``BUFx12f`` repeater in every slice column that it passes, at the place of its pins, and each row merge an OR gate and a repeater in every column. The chains stand in three bands across the spine: the south row's merges, the buses into the slices and the north row's merges. Routed, they take about 0.4 ps a micron of wire, and the far column's paths still miss by about 100 to 200 ps at SS (``runs/top_spine.rst``, ``runs/signoff_first.rst``).
 
 The clock runs from the west edge as a buffered trunk along the spine to each slice's clock pin, and the top's tree balances its own registers against the slice's clock insertion delay.
 
