@@ -53,53 +53,58 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 bisf_slice = 62.8
 
 # the unit is fed at 16 um bump pads on a 50 um pitch for each rail (VDD
-# columns at x = 25 + 50 i, VSS at x = 50 + 50 i, rows at y = 20 + 50 j), a
-# source point on the M9 strap under each pad
+# columns at x = 25 + 50 i, VSS at x = 50 + 50 i, rows at y = 20 + 50 j, over
+# the whole die), a source point on the M9 strap under each pad
 [power.sources]
 VDD = [
   ["M9", 25.0, 20.0], ["M9", 75.0, 20.0], ["M9", 125.0, 20.0], ["M9", 175.0, 20.0], ["M9", 225.0, 20.0],
   ["M9", 275.0, 20.0], ["M9", 325.0, 20.0], ["M9", 375.0, 20.0], ["M9", 425.0, 20.0], ["M9", 475.0, 20.0],
   ["M9", 525.0, 20.0], ["M9", 575.0, 20.0], ["M9", 625.0, 20.0], ["M9", 675.0, 20.0], ["M9", 725.0, 20.0],
-  ["M9", 25.0, 70.0], ["M9", 75.0, 70.0], ["M9", 125.0, 70.0], ["M9", 175.0, 70.0], ["M9", 225.0, 70.0],
-  ["M9", 275.0, 70.0], ["M9", 325.0, 70.0], ["M9", 375.0, 70.0], ["M9", 425.0, 70.0], ["M9", 475.0, 70.0],
-  ["M9", 525.0, 70.0], ["M9", 575.0, 70.0], ["M9", 625.0, 70.0], ["M9", 675.0, 70.0], ["M9", 725.0, 70.0],
-  ["M9", 25.0, 120.0], ["M9", 75.0, 120.0], ["M9", 125.0, 120.0], ["M9", 175.0, 120.0], ["M9", 225.0, 120.0],
-  ["M9", 275.0, 120.0], ["M9", 325.0, 120.0], ["M9", 375.0, 120.0], ["M9", 425.0, 120.0], ["M9", 475.0, 120.0],
-  ["M9", 525.0, 120.0], ["M9", 575.0, 120.0], ["M9", 625.0, 120.0], ["M9", 675.0, 120.0], ["M9", 725.0, 120.0],
-  ["M9", 25.0, 170.0], ["M9", 75.0, 170.0], ["M9", 125.0, 170.0], ["M9", 175.0, 170.0], ["M9", 225.0, 170.0],
-  ["M9", 275.0, 170.0], ["M9", 325.0, 170.0], ["M9", 375.0, 170.0], ["M9", 425.0, 170.0], ["M9", 475.0, 170.0],
-  ["M9", 525.0, 170.0], ["M9", 575.0, 170.0], ["M9", 625.0, 170.0], ["M9", 675.0, 170.0], ["M9", 725.0, 170.0],
-  ["M9", 25.0, 220.0], ["M9", 75.0, 220.0], ["M9", 125.0, 220.0], ["M9", 175.0, 220.0], ["M9", 225.0, 220.0],
-  ["M9", 275.0, 220.0], ["M9", 325.0, 220.0], ["M9", 375.0, 220.0], ["M9", 425.0, 220.0], ["M9", 475.0, 220.0],
-  ["M9", 525.0, 220.0], ["M9", 575.0, 220.0], ["M9", 625.0, 220.0], ["M9", 675.0, 220.0], ["M9", 725.0, 220.0],
+  ["M9", 775.0, 20.0], ["M9", 25.0, 70.0], ["M9", 75.0, 70.0], ["M9", 125.0, 70.0], ["M9", 175.0, 70.0],
+  ["M9", 225.0, 70.0], ["M9", 275.0, 70.0], ["M9", 325.0, 70.0], ["M9", 375.0, 70.0], ["M9", 425.0, 70.0],
+  ["M9", 475.0, 70.0], ["M9", 525.0, 70.0], ["M9", 575.0, 70.0], ["M9", 625.0, 70.0], ["M9", 675.0, 70.0],
+  ["M9", 725.0, 70.0], ["M9", 775.0, 70.0], ["M9", 25.0, 120.0], ["M9", 75.0, 120.0], ["M9", 125.0, 120.0],
+  ["M9", 175.0, 120.0], ["M9", 225.0, 120.0], ["M9", 275.0, 120.0], ["M9", 325.0, 120.0], ["M9", 375.0, 120.0],
+  ["M9", 425.0, 120.0], ["M9", 475.0, 120.0], ["M9", 525.0, 120.0], ["M9", 575.0, 120.0], ["M9", 625.0, 120.0],
+  ["M9", 675.0, 120.0], ["M9", 725.0, 120.0], ["M9", 775.0, 120.0], ["M9", 25.0, 170.0], ["M9", 75.0, 170.0],
+  ["M9", 125.0, 170.0], ["M9", 175.0, 170.0], ["M9", 225.0, 170.0], ["M9", 275.0, 170.0], ["M9", 325.0, 170.0],
+  ["M9", 375.0, 170.0], ["M9", 425.0, 170.0], ["M9", 475.0, 170.0], ["M9", 525.0, 170.0], ["M9", 575.0, 170.0],
+  ["M9", 625.0, 170.0], ["M9", 675.0, 170.0], ["M9", 725.0, 170.0], ["M9", 775.0, 170.0], ["M9", 25.0, 220.0],
+  ["M9", 75.0, 220.0], ["M9", 125.0, 220.0], ["M9", 175.0, 220.0], ["M9", 225.0, 220.0], ["M9", 275.0, 220.0],
+  ["M9", 325.0, 220.0], ["M9", 375.0, 220.0], ["M9", 425.0, 220.0], ["M9", 475.0, 220.0], ["M9", 525.0, 220.0],
+  ["M9", 575.0, 220.0], ["M9", 625.0, 220.0], ["M9", 675.0, 220.0], ["M9", 725.0, 220.0], ["M9", 775.0, 220.0],
   ["M9", 25.0, 270.0], ["M9", 75.0, 270.0], ["M9", 125.0, 270.0], ["M9", 175.0, 270.0], ["M9", 225.0, 270.0],
   ["M9", 275.0, 270.0], ["M9", 325.0, 270.0], ["M9", 375.0, 270.0], ["M9", 425.0, 270.0], ["M9", 475.0, 270.0],
   ["M9", 525.0, 270.0], ["M9", 575.0, 270.0], ["M9", 625.0, 270.0], ["M9", 675.0, 270.0], ["M9", 725.0, 270.0],
-  ["M9", 25.0, 320.0], ["M9", 75.0, 320.0], ["M9", 125.0, 320.0], ["M9", 175.0, 320.0], ["M9", 225.0, 320.0],
-  ["M9", 275.0, 320.0], ["M9", 325.0, 320.0], ["M9", 375.0, 320.0], ["M9", 425.0, 320.0], ["M9", 475.0, 320.0],
-  ["M9", 525.0, 320.0], ["M9", 575.0, 320.0], ["M9", 625.0, 320.0], ["M9", 675.0, 320.0], ["M9", 725.0, 320.0],
+  ["M9", 775.0, 270.0], ["M9", 25.0, 320.0], ["M9", 75.0, 320.0], ["M9", 125.0, 320.0], ["M9", 175.0, 320.0],
+  ["M9", 225.0, 320.0], ["M9", 275.0, 320.0], ["M9", 325.0, 320.0], ["M9", 375.0, 320.0], ["M9", 425.0, 320.0],
+  ["M9", 475.0, 320.0], ["M9", 525.0, 320.0], ["M9", 575.0, 320.0], ["M9", 625.0, 320.0], ["M9", 675.0, 320.0],
+  ["M9", 725.0, 320.0], ["M9", 775.0, 320.0],
 ]
 VSS = [
   ["M9", 50.0, 20.0], ["M9", 100.0, 20.0], ["M9", 150.0, 20.0], ["M9", 200.0, 20.0], ["M9", 250.0, 20.0],
   ["M9", 300.0, 20.0], ["M9", 350.0, 20.0], ["M9", 400.0, 20.0], ["M9", 450.0, 20.0], ["M9", 500.0, 20.0],
-  ["M9", 550.0, 20.0], ["M9", 600.0, 20.0], ["M9", 650.0, 20.0], ["M9", 700.0, 20.0], ["M9", 50.0, 70.0],
-  ["M9", 100.0, 70.0], ["M9", 150.0, 70.0], ["M9", 200.0, 70.0], ["M9", 250.0, 70.0], ["M9", 300.0, 70.0],
-  ["M9", 350.0, 70.0], ["M9", 400.0, 70.0], ["M9", 450.0, 70.0], ["M9", 500.0, 70.0], ["M9", 550.0, 70.0],
-  ["M9", 600.0, 70.0], ["M9", 650.0, 70.0], ["M9", 700.0, 70.0], ["M9", 50.0, 120.0], ["M9", 100.0, 120.0],
-  ["M9", 150.0, 120.0], ["M9", 200.0, 120.0], ["M9", 250.0, 120.0], ["M9", 300.0, 120.0], ["M9", 350.0, 120.0],
-  ["M9", 400.0, 120.0], ["M9", 450.0, 120.0], ["M9", 500.0, 120.0], ["M9", 550.0, 120.0], ["M9", 600.0, 120.0],
-  ["M9", 650.0, 120.0], ["M9", 700.0, 120.0], ["M9", 50.0, 170.0], ["M9", 100.0, 170.0], ["M9", 150.0, 170.0],
-  ["M9", 200.0, 170.0], ["M9", 250.0, 170.0], ["M9", 300.0, 170.0], ["M9", 350.0, 170.0], ["M9", 400.0, 170.0],
-  ["M9", 450.0, 170.0], ["M9", 500.0, 170.0], ["M9", 550.0, 170.0], ["M9", 600.0, 170.0], ["M9", 650.0, 170.0],
-  ["M9", 700.0, 170.0], ["M9", 50.0, 220.0], ["M9", 100.0, 220.0], ["M9", 150.0, 220.0], ["M9", 200.0, 220.0],
-  ["M9", 250.0, 220.0], ["M9", 300.0, 220.0], ["M9", 350.0, 220.0], ["M9", 400.0, 220.0], ["M9", 450.0, 220.0],
-  ["M9", 500.0, 220.0], ["M9", 550.0, 220.0], ["M9", 600.0, 220.0], ["M9", 650.0, 220.0], ["M9", 700.0, 220.0],
+  ["M9", 550.0, 20.0], ["M9", 600.0, 20.0], ["M9", 650.0, 20.0], ["M9", 700.0, 20.0], ["M9", 750.0, 20.0],
+  ["M9", 800.0, 20.0], ["M9", 50.0, 70.0], ["M9", 100.0, 70.0], ["M9", 150.0, 70.0], ["M9", 200.0, 70.0],
+  ["M9", 250.0, 70.0], ["M9", 300.0, 70.0], ["M9", 350.0, 70.0], ["M9", 400.0, 70.0], ["M9", 450.0, 70.0],
+  ["M9", 500.0, 70.0], ["M9", 550.0, 70.0], ["M9", 600.0, 70.0], ["M9", 650.0, 70.0], ["M9", 700.0, 70.0],
+  ["M9", 750.0, 70.0], ["M9", 800.0, 70.0], ["M9", 50.0, 120.0], ["M9", 100.0, 120.0], ["M9", 150.0, 120.0],
+  ["M9", 200.0, 120.0], ["M9", 250.0, 120.0], ["M9", 300.0, 120.0], ["M9", 350.0, 120.0], ["M9", 400.0, 120.0],
+  ["M9", 450.0, 120.0], ["M9", 500.0, 120.0], ["M9", 550.0, 120.0], ["M9", 600.0, 120.0], ["M9", 650.0, 120.0],
+  ["M9", 700.0, 120.0], ["M9", 750.0, 120.0], ["M9", 800.0, 120.0], ["M9", 50.0, 170.0], ["M9", 100.0, 170.0],
+  ["M9", 150.0, 170.0], ["M9", 200.0, 170.0], ["M9", 250.0, 170.0], ["M9", 300.0, 170.0], ["M9", 350.0, 170.0],
+  ["M9", 400.0, 170.0], ["M9", 450.0, 170.0], ["M9", 500.0, 170.0], ["M9", 550.0, 170.0], ["M9", 600.0, 170.0],
+  ["M9", 650.0, 170.0], ["M9", 700.0, 170.0], ["M9", 750.0, 170.0], ["M9", 800.0, 170.0], ["M9", 50.0, 220.0],
+  ["M9", 100.0, 220.0], ["M9", 150.0, 220.0], ["M9", 200.0, 220.0], ["M9", 250.0, 220.0], ["M9", 300.0, 220.0],
+  ["M9", 350.0, 220.0], ["M9", 400.0, 220.0], ["M9", 450.0, 220.0], ["M9", 500.0, 220.0], ["M9", 550.0, 220.0],
+  ["M9", 600.0, 220.0], ["M9", 650.0, 220.0], ["M9", 700.0, 220.0], ["M9", 750.0, 220.0], ["M9", 800.0, 220.0],
   ["M9", 50.0, 270.0], ["M9", 100.0, 270.0], ["M9", 150.0, 270.0], ["M9", 200.0, 270.0], ["M9", 250.0, 270.0],
   ["M9", 300.0, 270.0], ["M9", 350.0, 270.0], ["M9", 400.0, 270.0], ["M9", 450.0, 270.0], ["M9", 500.0, 270.0],
-  ["M9", 550.0, 270.0], ["M9", 600.0, 270.0], ["M9", 650.0, 270.0], ["M9", 700.0, 270.0], ["M9", 50.0, 320.0],
-  ["M9", 100.0, 320.0], ["M9", 150.0, 320.0], ["M9", 200.0, 320.0], ["M9", 250.0, 320.0], ["M9", 300.0, 320.0],
-  ["M9", 350.0, 320.0], ["M9", 400.0, 320.0], ["M9", 450.0, 320.0], ["M9", 500.0, 320.0], ["M9", 550.0, 320.0],
-  ["M9", 600.0, 320.0], ["M9", 650.0, 320.0], ["M9", 700.0, 320.0],
+  ["M9", 550.0, 270.0], ["M9", 600.0, 270.0], ["M9", 650.0, 270.0], ["M9", 700.0, 270.0], ["M9", 750.0, 270.0],
+  ["M9", 800.0, 270.0], ["M9", 50.0, 320.0], ["M9", 100.0, 320.0], ["M9", 150.0, 320.0], ["M9", 200.0, 320.0],
+  ["M9", 250.0, 320.0], ["M9", 300.0, 320.0], ["M9", 350.0, 320.0], ["M9", 400.0, 320.0], ["M9", 450.0, 320.0],
+  ["M9", 500.0, 320.0], ["M9", 550.0, 320.0], ["M9", 600.0, 320.0], ["M9", 650.0, 320.0], ["M9", 700.0, 320.0],
+  ["M9", 750.0, 320.0], ["M9", 800.0, 320.0],
 ]
 
 # lockup latches at the chain heads and where a chain changes clock
