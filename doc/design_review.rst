@@ -59,20 +59,20 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - Four pairs of 16.72 + 8 + 16.72 um make 165.76 um against an outline of 166 um, with no halo. An outline from a slightly smaller synthesis no longer holds the row.
      - serious
      - Width set by the way row with 7 um channels, 1.5 um between pairs and 1 um at the ends (168.26 um), height from 53% utilization.
-     - CI floorplan check, first placement
-     - passed (place-1; floorplan check of the way row)
+     - CI floorplan check, first placement, routing and sign-off of the slice
+     - passed (place-1; floorplan check of the way row; route-2 routes with no overflow and no router violation, and sign-off placement and routing pass)
    * - 9
      - The miss latency table left out L0 and the slice grant register. Counted with both, and with the spine register that the far slices would need on the grant and commit paths, beat 0 leaves after 15 cycles.
      - serious
      - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles.
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - latency passed (11 cycles); the request broadcast misses by 33 ps at placement (place-2), open
+     - latency passed (11 cycles); the spine paths miss by 110 ps at SS after the routed ECO (spine-2, ``runs/top_spine.rst``) and by 108 ps in flat timing, open
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
      - 0.5% in the slice and 2.5% in the top, fed at source points on the M9 straps under 16 um pads.
-     - Sign-off ir check at both levels, and the sum of the two
-     - not run
+     - Sign-off ir check at both levels, and the sum of the two (``make check-ir-sum``)
+     - slice 0.52% on VDD, over its 0.5%, and 0.47% on VSS (route-2); top 5.22% and 5.94% with the slices' power, sum 5.74% and 6.41% (``runs/signoff_first.rst``), open
    * - 11
      - Host 3 caches line A, the links go idle, BIST erases the filter, and the next peer write to A commits with no BISnp. A write sent during the run on credits already held loses its beats at the collars and commits march data. A core reset during the start's handshake launches the run after the reset, while credits are being returned.
      - serious
@@ -90,7 +90,7 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - ``func`` leaves the select free, so both legs and the select are timed. ``bist`` holds it at 1.
      - Sign-off timing in ``func`` and ``bist``
-     - not run
+     - passed at the slice (sign-off slack in every mode and corner, route-1 and route-2)
    * - 14
      - The flop count was underestimated (about 6,400 per slice, not 5,200).
      - lesser

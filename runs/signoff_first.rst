@@ -43,7 +43,7 @@ Top
    * - electrical
      - fail: slew at ``u_slice_4/scan_en`` 0.316 ns and ``u_slice_3/scan_en`` 0.313 ns against the slice view's 0.259 ns, in every mode at SS
    * - ir
-     - pass in the recorded run, 1.64% on VDD and 1.56% on VSS from the bump source points; but that run took no power for the slices (its power was 21.9 mW, the top's cells alone), because the slice's own run had not finished. See below
+     - pass in the recorded run, 1.64% on VDD and 1.56% on VSS from the bump source points, but that run took no power for the slices (21.9 mW, the top's cells alone): the slice's timing view states none. With ``bisf_slice = 62.8`` under ``[power.macro_mw]`` (the slice's own sign-off power) and a source under every bump pad of the die (``--only power,ir``): fail, 5.22% on VDD and 5.94% on VSS (524 mW), against 2.5%. The worst nodes are the slices' centres, where the analysis places each slice's current. The two levels together give 5.74% and 6.41% (``make check-ir-sum``), against 3%
    * - gatesim, equiv, rtl
      - failed in the recorded run, passed after the fixes below
    * - mutants
@@ -58,7 +58,9 @@ Fixes after the recorded runs
 - equiv and rtl (top): the slices' ``scan_in`` pins, rewired when the chains are stitched through the slices, differed from the synthesized netlist and the RTL. They are now held at 0 under ``[[inserted]]``, as ``scan_en`` is, and both checks pass.
 - gatesim (slice): the stuck-cell plusargs of the SRAM models now find their macro in a flattened netlist.
 
+The first runs with the slices' power fed only the 105 and 98 pad columns of the earlier 745 um outline and read 9.67% on VSS at the east end, where no VSS source stood past x = 700 um. The source list now covers the whole die.
+
 Not run
 -------
 
-Sign-off's drop at the top has not been run with the slices' power (see ``signoff/pending``, where the figure stands once run). The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034; other windows were not drawn. ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and extracted no devices.
+The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034; other windows were not drawn. ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and extracted no devices.
