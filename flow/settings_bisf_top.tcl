@@ -50,14 +50,17 @@ set place_density 0.55
 # corner), so the placement estimate takes M6 wires in place of the kit's mean
 set estimate_signal_layer M6
 
-# top grid straps: layer width spacing pitch offset; M9 lies under the bump
-# columns (VDD at x = 25 + 50 i um, VSS 25 um further east)
+# top grid straps: layer width spacing pitch offset. Two M9 straps of the
+# deck's widest 4 um lie under each 16 um bump pad column, at its edges (VDD
+# at x = 25 + 50 i um, VSS 25 um further east), so that a pad's current enters
+# over its whole width; M8 takes its widest 2 um at a 10 um pitch for each rail
 set top_straps {
   M5 0.12 0.072 10.8 2.0
   M6 0.288 0.096 21.6 5.0
   M7 0.544 0.256 10.8 1.0
-  M8 1.6 8.4 20.0 2.0
-  M9 4.0 21.0 50.0 22.784
+  M8 2.0 3.0 10.0 2.0
+  M9 4.0 21.0 50.0 18.784
+  M9 4.0 21.0 50.0 30.784
 }
 
 # slices and row merges after placement
@@ -74,7 +77,9 @@ set spine_repeater_master BUFx12f_ASAP7_75t_L
 set spine_band_margin 5.0
 set spine_level_pitch 0.54
 set spine_min_span 100.0
-set spine_excluded_pins {clk ring_clk test_mode scan_en scan_in*}
+set spine_excluded_pins {clk ring_clk test_mode scan_in*}
+# scan_en also loads the top's own scan flops, whose tree stays
+set spine_split_pins {scan_en}
 
 # clock tree
 # the trunk's buffers stand about 220 um apart along the spine, so that each
@@ -86,9 +91,12 @@ set trunk_ports {test_mode}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_span 220.0
 set trunk_layers M4:M7
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# the delay chain's falling edges lag its rising ones by about 1 ps a stage
+# with BUFx4f (3.4 with BUFx4), which the scan head latches, open on the low
+# phase, see against the rising edge of the port registers
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_balance_tolerance 12.0
-set clock_delay_limit 16
+set clock_delay_limit 24
 set cts_hold_margin 10
 set cts_slew_margin 60
 set port_buffer_master BUFx4_ASAP7_75t_R

@@ -31,10 +31,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl $(route_che
 	$(call record_run,top_route,$(TOP))
 	cat $(TOP)/top_route.figures
 
+# the routed top's parasitics as sign-off's extractor reads them
+$(TOP)/5_2_route.rcx.spef: $(TOP)/5_2_route.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	DEF=$(TOP)/5_2_route.def BLOCK_LEFS=$(TOP_SLICE_VIEWS)/bisf_slice.lef SPEF=$@ \
+	  openroad -no_init -no_splash -exit flow/extract_rcx.tcl > $(TOP)/extract_rcx.log 2>&1 || (tail -20 $(TOP)/extract_rcx.log; exit 1)
+
 # the routed database repaired on extracted wires, as a scripted change
 eco-top: $(TOP)/5_3_eco.odb
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/top_eco.tcl $(routed_repair) $(route_check)
-	$(call run_stage,top_eco,$(TOP),$(TOP_BACKEND_ENV) ROUTED_REPAIR=$(routed_repair))
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.rcx.spef flow/top_eco.tcl $(routed_repair) $(route_check)
+	$(call run_stage,top_eco,$(TOP),$(TOP_BACKEND_ENV) ROUTED_REPAIR=$(routed_repair) RCX_SPEF=$(TOP)/5_2_route.rcx.spef)
 	$(call record_run,top_eco,$(TOP))
 	cat $(TOP)/top_eco.figures
 

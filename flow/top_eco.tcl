@@ -11,12 +11,15 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-# clock balance on routed wires
-# the trunks to the slices come out slower once routed than the estimate that
-# balanced them at the tree, so the top's registers take the difference as
-# further delay buffers ahead of their trees
+# clock balance on routed wires, as sign-off's extractor reads them: the
+# layout tool's own extraction put the trunks to the far slices about 60 ps
+# faster than sign-off does (runs/top_spine.rst). the trunks come out slower
+# once routed than the estimate that balanced them at the tree, so the top's
+# registers take the difference as further delay buffers ahead of their trees
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $::env(RCX_SPEF)
+}
 global_route -start_incremental
 set balance_cells {}
 foreach clock $trunk_clocks {
@@ -51,7 +54,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach clock $trunk_clocks {
-  puts [format "%s: slice registers after the top's by %.1f ps, routed again" $clock [clock_balance $clock]]
+  puts [format "%s: slice registers after the top's by %.1f ps, routed again (by the layout tool's own extraction)" $clock [clock_balance $clock]]
 }
 
 # setup and hold on extracted wires

@@ -304,6 +304,7 @@ set spine_kept [lmap inst $repeaters {$inst getName}]
 # roots: nets driven by a cell other than a plain buffer, or by a port, that
 # reach a slice pin through plain buffers alone
 set spine_roots {}
+set spine_split {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   foreach iterm [$inst getITerms] {
@@ -315,6 +316,9 @@ foreach inst [$block getInsts] {
       set net [[[$source getInst] findITerm A] getNet]
     }
     dict set spine_roots [$net getName] $net
+    if {[llength [lmap pattern $spine_split_pins {expr {[string match $pattern $pin] ? 1 : [continue]}}]]} {
+      dict set spine_split [$net getName] 1
+    }
   }
 }
 
@@ -362,18 +366,36 @@ dict for {name root} $spine_roots {
   set span [expr {max(abs([lindex $xs end] - $root_x), abs([lindex $xs 0] - $root_x))}]
   if {$span < $spine_min_span} continue
 
-  # the old buffers go, and every load returns to the root
-  foreach inst $tree_buffers {
-    foreach iterm [$inst getITerms] {
+  # the old buffers go, and every load returns to the root. a split net keeps
+  # the tree of its own loads in the top, and only the buffers that are left
+  # with no load once the slice pins leave go
+  if {[dict exists $spine_split $name]} {
+    foreach iterm $slice_loads {
       $iterm disconnect
     }
-    odb::dbInst_destroy $inst
-    incr spine_removed
-  }
-  foreach iterm [concat $slice_loads $other_loads] {
-    if {[$iterm getNet] ne $root} {
-      $iterm disconnect
-      $iterm connect $root
+    foreach inst [lreverse $tree_buffers] {
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [loads $output]] || [llength [$output getBTerms]]} continue
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr spine_removed
+    }
+  } else {
+    foreach inst $tree_buffers {
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      incr spine_removed
+    }
+    foreach iterm [concat $slice_loads $other_loads] {
+      if {[$iterm getNet] ne $root} {
+        $iterm disconnect
+        $iterm connect $root
+      }
     }
   }
 

@@ -43,6 +43,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 }
 source $::env(ROUTE_CHECK)
 write_db $results/5_2_route.odb
+write_def $results/5_2_route.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_2_route.spef

@@ -76,3 +76,48 @@ After spine-2's ECO, 651 endpoints miss setup. The worst are the buses into slic
 A variant that held the nets between the column repeaters as they were laid out (dont_touch) gave -113 ps and -12.9 ns after the ECO. It was not kept, because the run signed off (below) was made without it and the difference in WNS is within the noise of the repair.
 
 Spine-2 is the layout that the first full sign-off of the top read. The remaining miss is a budget matter: the two directions trade the clock offset between the levels against each other, and each is about 100 ps short at the far column. The next step is to clock the slices' port registers apart from their cores, so that the slices' outputs leave earlier and their inputs are taken later.
+
+Spine-3 trials: timing as sign-off's extractor reads it
+------------------------------------------------------
+
+The top's sign-off read setup about 100 ps worse than the flow on the same layout (spine-2). Reading sign-off's own SPEF into the flow's timer gave sign-off's figures exactly, so the difference lies in the extraction, not in the timer. OpenROAD's extractor, which sign-off runs, gives a long straight wire few nodes and puts its coupling capacitance at one end. The layout tool's extractor gives the same total resistance and capacitance (clk_trunk_1_429_out: 5,212 against 5,234 ohm, 99.2 against 99.9 fF) but spreads them over 114 resistors rather than 28. The trunk to slice 3 then arrives 59 ps later in sign-off (506 against 447 ps), and each column of a row merge takes 15 to 40 ps more. The trunk's double-width rule is not drawn: 746 of its 800 wire pieces are tapered to the default width.
+
+Three changes followed, and each ran in a trial build of the top:
+
+- The ECO stage balances the top's registers against the slices on a SPEF from OpenROAD's extractor (``flow/extract_rcx.tcl`` on the routed DEF), not on the layout tool's own.
+- The clock delay chains use BUFx4f, whose falling edge lags its rising edge by about 1 ps a stage against 3.4 with BUFx4. The scan head latches open on the low phase, so the 20 or so stages of spine-2's chain had put them 83 ps after the port registers' mean, which sign-off's port skew check failed.
+- ``scan_en`` reaches the slices over a spine bus of its own, while the top's own scan flops keep their tree.
+
+The top grid changed too (two 4 um M9 straps under the edges of each pad column, M8 at 2 um on a 10 um pitch), for the drop. A third strap at the pad's centre was asked for, but the grid generator left it out, and the first drop analysis of trial 2 stopped on the source points that lay on it.
+
+Figures at SS in func, with OpenROAD's SPEF of each final layout read into the flow's timer (not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slices after top (ps)
+     - Slice to top (ps, endpoints)
+     - Top to slice (ps, endpoints)
+     - Outputs (ps)
+     - Inputs (ps)
+   * - spine-2 (signed off)
+     - +26
+     - -212 (458)
+     - -76 (89)
+     - -64
+     - -83
+   * - trial 1, new grid only
+     - +42
+     - -204 (155)
+     - -25 (18)
+     - -80
+     - -60
+   * - trial 2, balance on OpenROAD's SPEF, scan_en bus
+     - -14
+     - -113 (97)
+     - met
+     - -77
+     - -12
+
+Trials 2 and 3 rebuilt the slice from slice flow settings that were then being changed and are not part of this record, so their figures do not rebuild from the committed files. Trial 3 added BUFx4f to the chains and came out worse in this reading (top to slice -113 ps over 152 endpoints, slice to top -131 ps), within the spread that the rebuilt slice and a new placement give, so it shows only that the change does no clear harm; the scan head latch it was made for was not measured. In trial 2 the worst paths left are the commit address bits restored after the merge (-113 ps), the completion tags and IDs (-95 ps) and the commit data (-76 ps). A setup repair on OpenROAD's SPEF found no further gain on them: they are wire and merge-chain limited. The next step is a register stage in the row merges, which adds a cycle to commit, completion and BISnp and needs the plan's review before it goes in.
