@@ -73,7 +73,7 @@ At the top's west edge, the specification's budgets apply: 500 ps on ``wreq_``, 
 Supplies and bumps
 ------------------
 
-The unit has one supply pair, VDD and VSS. The drop analysis assumes that each rail is fed at 16 um bump pads on a 50 um pitch. The two arrays are offset by 25 um along the west-to-east axis, so that VDD and VSS pad columns alternate every 25 um. With VDD columns at x = 25 + 50 i um and VSS columns at x = 50 + 50 i um, and rows at y = 20 + 50 j um, the block of 815.3 x 366.4 um has 16 x 7 = 112 pads for each rail. An M9 strap runs under every pad column, and the source points of the analysis are on those straps under each pad.
+The unit has one supply pair, VDD and VSS. The drop analysis assumes that each rail is fed at 16 um bump pads on a 50 um pitch. The two arrays are offset by 25 um along the west-to-east axis, so that VDD and VSS pad columns alternate every 25 um. With VDD columns at x = 25 + 50 i um and VSS columns at x = 50 + 50 i um, and rows at y = 20 + 50 j um, the block of 815.3 x 366.4 um has 16 x 7 = 112 pads for each rail. Two 4 um M9 straps run under the edges of every pad column, and the analysis takes four source points on each of them under each pad, so that the pad's current enters over its whole 16 um (the list in the top's sign-off configuration is written by ``scripts/bump_sources.py``).
 
 The specification's static drop limit of 3% per rail is shared between the levels. The slice takes 0.5% and the top 2.5%, which are 3.5 mV and 17.5 mV at the 0.7 V typical supply. The slice is fed at its M6 supply pins, and the top at the source points above. The macro powers assumed are 2 mW per way SRAM, 4 mW per payload SRAM and 1 mW per tracker SRAM. A package whose pads lie elsewhere, or that feeds fewer points, changes the top's drop, and the analysis must be run again with its pad positions.
 

@@ -2,10 +2,14 @@ include = "signoff/bisf_slice.limits.toml"
 design = "designs/bisf_slice.json"
 patience = 4
 
+# layout results; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/bisf_slice/synth.v"
-def = "build/flow/bisf_slice/final.def"
-gds = "build/flow/bisf_slice/final.gds"
+synth = "$flow/bisf_slice/synth.v"
+def = "$flow/bisf_slice/final.def"
+gds = "$flow/bisf_slice/final.gds"
 
 [[mode]]
 name = "func"
