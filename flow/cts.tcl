@@ -11,6 +11,9 @@ if {$estimate_signal_layer ne ""} {
   set_wire_rc -signal -layer $estimate_signal_layer
 }
 
+# port buffers stay through every repair
+source $::env(PORT_BUFFERS)
+
 # an input that meets logic or a clock gate gets a buffer at its pin, so that
 # the top drives one known load; inputs into a register have that cell already
 set block [ord::get_db_block]

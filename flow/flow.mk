@@ -8,7 +8,7 @@ TOP_FILES ?= $(call design_files,bisf_top)
 
 SLICE := $(FLOW_BUILD)/bisf_slice
 TOP := $(FLOW_BUILD)/bisf_top
-SLICE_ENV = DESIGN=bisf_slice RESULTS=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/bisf_slice.sdc SDC_MODE=func ROUTE_CHECK=$(route_check)
+SLICE_ENV = DESIGN=bisf_slice RESULTS=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/bisf_slice.sdc SDC_MODE=func ROUTE_CHECK=$(route_check) PORT_BUFFERS=$(port_buffers)
 TOP_ENV = DESIGN=bisf_top RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/bisf_top.sdc SDC_MODE=func SLICE_VIEWS=$(SLICE)/placed_views ROUTE_CHECK=$(route_check)
 
 # one layout stage: script, results folder, environment and an optional log name
@@ -45,7 +45,7 @@ $(SLICE)/3_place.def: $(SLICE)/2_4_scan.odb flow/place.tcl flow/scan_stitch.tcl 
 
 # clock trees with setup and hold repair, then routing to a database and GDS
 cts-slice: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/scan_hold.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/scan_hold.tcl $(port_buffers)
 	$(call run_stage,cts,$(SLICE),$(SLICE_ENV))
 	$(call record_run,cts,$(SLICE))
 	cat $(SLICE)/cts.figures
@@ -54,7 +54,7 @@ $(SLICE)/4_cts.odb: $(SLICE)/3_place.def flow/cts.tcl flow/scan_reorder.tcl flow
 	cat $(SLICE)/scan_hold.figures
 
 route-slice: $(SLICE)/5_2_route.odb
-$(SLICE)/5_1_global_route.odb: $(SLICE)/4_cts.odb flow/global_route.tcl flow/clock_report.tcl
+$(SLICE)/5_1_global_route.odb: $(SLICE)/4_cts.odb flow/global_route.tcl flow/clock_report.tcl $(port_buffers)
 	$(call run_stage,global_route,$(SLICE),$(SLICE_ENV))
 	$(call record_run,global_route,$(SLICE))
 	cat $(SLICE)/global_route.figures

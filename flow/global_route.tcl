@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(PORT_BUFFERS)
+
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -19,7 +21,10 @@ report_worst_slack -min -digits 1
 # repairs move cells, so the routes they touch are routed again at the end
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# setup repair here times the functional mode alone, in which the ring to core
+# paths are asynchronous. it must remove no buffers, or it takes out the hold
+# buffers that the scan shift stage put on those paths
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement

@@ -17,9 +17,12 @@ add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers $strap_layers
 
-# the SRAMs' supply pins are M4 bars, reached from the M5 straps over them
+# the SRAMs' supply pins are M4 bars, reached from wider M5 straps of their own
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_stripe -grid sram -layer [lindex $strap_layers 0] -width $macro_strap_width \
+  -spacing [lindex $strap_spacing 0] -pitch [lindex $strap_pitch 0] -offset [lindex $strap_offset 0]
+add_pdn_connect -grid sram -layers [list M4 [lindex $strap_layers 0]]
+add_pdn_connect -grid sram -layers $strap_layers
 
 pdngen
 write_db $results/2_3_grid.odb

@@ -37,6 +37,12 @@ set strap_spacing {0.072 0.096}
 set strap_pitch {2.7 5.4}
 set strap_offset {0.3 0.513}
 set supply_pin_layer M6
+# over the SRAMs the M5 straps are 0.216 um wide, the width of the kit's wide
+# via to M4, so that each supply bar meets a strap in two bar cuts instead of
+# two single cuts. the tracker SRAMs draw about eight times the current per um2
+# of the way SRAMs, and those single cuts gave half of their drop. the straps
+# elsewhere stay 0.12 um wide, because the spine pins on M5 keep clear of them
+set macro_strap_width 0.216
 
 # routing
 set signal_layers M2-M6

@@ -106,6 +106,16 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 0 (router)
      - 7,804
      - 50,068
+   * - route-3
+     - slice, own M5 straps over the SRAMs, port buffers kept
+     - GDS
+     - 0.000 (latches borrow; flops met)
+     - 0.000
+     - +0.006 (fast)
+     - 0
+     - 0 (router)
+     - 7,746
+     - 49,530
    * - spine-1
      - top, spine buses and routed ECO (commit ab07629), route-1's slice
      - GDS
@@ -127,4 +137,4 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 5,738
      - 35,088
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 and spine-2: the spine buses, the clock rebalance after routing and the routed ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-2 and spine-2 (``make pictures``).
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 and spine-2: the spine buses, the clock rebalance after routing and the routed ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-2 and spine-2 (``make pictures``).
