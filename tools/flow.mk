@@ -21,3 +21,6 @@ route_check = tools/route_check.tcl
 
 # repair of a routed database on extracted wires, for the ECO stage
 routed_repair = tools/routed_repair.tcl
+
+# repairs keep the buffer that the slice's clock tree stage puts on each input port
+port_buffers = tools/keep_port_buffers.tcl
