@@ -121,3 +121,5 @@ Figures at SS in func, with OpenROAD's SPEF of each final layout read into the f
      - -12
 
 Trials 2 and 3 rebuilt the slice from slice flow settings that were then being changed and are not part of this record, so their figures do not rebuild from the committed files. Trial 3 added BUFx4f to the chains and came out worse in this reading (top to slice -113 ps over 152 endpoints, slice to top -131 ps), within the spread that the rebuilt slice and a new placement give, so it shows only that the change does no clear harm; the scan head latch it was made for was not measured. In trial 2 the worst paths left are the commit address bits restored after the merge (-113 ps), the completion tags and IDs (-95 ps) and the commit data (-76 ps). A setup repair on OpenROAD's SPEF found no further gain on them: they are wire and merge-chain limited. The next step is a register stage in the row merges, which adds a cycle to commit, completion and BISnp and needs the plan's review before it goes in.
+
+The drop of trial 1's layout, with eight source points under each pad (``signoff run --only power,ir``), read VDD 2.78% and VSS 3.26% against the top's 2.5%, worst at the slices' centres (VSS 22.8 mV at ``u_slice_2``). Spine-2 had read 5.22% and 5.94% with one point a pad on one 4 um strap.
