@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=faults +stuck_way=u_slice_3.u_way_5.u_mem +stuck_payload=u_slice_6.u_payload.u_mem +stuck_tracker=u_slice_0.u_tracker_1.u_mem"
+      "+test=faults +stuck_way=u_slice_3.u_way_5.u_mem +stuck_payload=u_slice_6.u_payload.u_mem +stuck_tracker=u_slice_0.u_tracker_1.u_mem",
+      "+test=faults +seed=2 +stuck_way=u_slice_1.u_way_0.u_mem +stuck_payload=u_slice_5.u_payload.u_mem +stuck_tracker=u_slice_5.u_tracker_0.u_mem"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,7 +63,7 @@ Runs
      - A march over all 88 macros started from the ring. ``BIST_CYCLES`` read over the ring is the figure, and must be at least 5,120 and under 5,600. Every ``BIST_RESULT`` must be clear and L0 closed during the run. Starts are refused with a valid filter entry and with a write waiting for BIRsp, and the filter keeps its entries. Writes and host reads sent during a run, with a second request, are served only after the run and the filter initialization. A stream of host reads meets a start, and one more read is sent at the cycle where the hold closed. A core reset in mid-run clears the run, and the unit then works.
      - Figures ``bist_cycles`` and ``bist_macros_passed``. ``model_bist_start_on_accepted_read``. Review rows 11 and 25.
    * - ``+test=collisions``
-     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 11 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain.
+     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 11 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain. In every slice two write misses to one set, sent back to back, leave on ``cmt_`` 11 and 13 cycles after their beat 0, because the set lock keeps the second at L0 until the first has decided at L3.
      - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
    * - ``+test=errors``
      - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (12), ``ECC_CORRECTED`` counts each, the next miss takes 11 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
@@ -72,8 +72,33 @@ Runs
      - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards. A write header to slice 0 is cut by a ring reset where its data flit would come: no response returns and ``TRACKER_LIMIT`` keeps its value.
      - Review row 12.
    * - ``+test=faults``
-     - Three SRAM cells that no function uses are stuck at one by plusargs of the SRAM models (``+stuck_way``, ``+stuck_payload``, ``+stuck_tracker`` with an instance path): bit 63 of a way word, which is uncoded, payload word 63 and tracker word 31, which ``TRACKERS`` = 28 leaves unused. A march must then set exactly those macros' bits in ``BIST_RESULT``. Meanwhile 65,600 BIRsp to trackers that wait for nothing flood slice 2 on all eight lanes, after which its ``PROTOCOL_ERRORS`` reads FFFF (saturated), the next slice 0 and ``STALE_RESPONSES`` 0.
-     - The march's fail path and the counters' saturation. The run fails if it names no stuck cell.
+     - Three SRAM cells that no function uses are stuck at one by plusargs of the SRAM models (``+stuck_way``, ``+stuck_payload``, ``+stuck_tracker`` with an instance path): bit 63 of a way word, which is uncoded, payload word 63 and tracker word 31, which ``TRACKERS`` = 28 leaves unused. A march must then set exactly those macros' bits in ``BIST_RESULT``. Meanwhile 65,600 BIRsp to trackers that wait for nothing flood slice 2 on all eight lanes, after which its ``PROTOCOL_ERRORS`` reads FFFF (saturated), the next slice 0 and ``STALE_RESPONSES`` 0. Then every write tracker of each slice with a stuck payload or tracker cell holds a write waiting for BIRsp, with data bit 255 of beat 1 and requester ID bit 11 clear, and each must commit and complete unchanged. The run is made twice: with the cells in slice 3's way 5, slice 6's payload and slice 0's tracker SRAM 1, and at ``+seed=2`` in slice 1's way 0, slice 5's payload and slice 5's tracker SRAM 0.
+     - The march's fail path, the counters' saturation and the payload and tracker SRAM address of every write tracker. The run fails if it names no stuck cell.
    * - ``+test=random +seed=N``
      - Shared and own reads, writes and silent drops on 32 lines, ten of them in one set, with answer delays from 0 to 300 cycles, back-pressure on every receiver and idle cycles between beats. An even seed also limits two slices to one to four write trackers.
      - Full sets, evictions, same-line chains and tracker limits under random timing.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four of the top's 30 mutants over all modules and four of its 20 in control logic survive the runs above. The command's own proof of them did not finish at this size, so each verdict below is a reading of the RTL, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - ``commit_free_index[4]`` stuck at 0 in the free compare of a write tracker
+     - Equivalent: it adds a match for index 29, which no tracker has with 28 trackers.
+   * - The snoop round-robin pointer inverted or stuck (two mutants)
+     - Equivalent at the ports: the pointer orders BISnp only among trackers of one slice that are ready at once, which always hold different lines, and the interface specification leaves that order free.
+   * - The tail bit of write slot 0 stuck at 1 in the predecessor match
+     - Equivalent: an active slot 0 that is not its line's tail always has the tail active on the same line, so the predecessor index and its valid flag do not change.
+   * - The ring node's ``state <= IDLE`` condition on ``in_data`` stuck at 1
+     - Equivalent: the held write data is reloaded by every complete access before it is used.
+   * - The beat-1 flag of write slot 2 set by any write's beat 1
+     - Equivalent: beats arrive in order from one queue, and the flag is cleared at allocation.
+   * - A constant bit inverted in the ``unknown_any`` branch of the decision
+     - Equivalent: that branch always snoops, so the flag is never read.
+   * - The reset value of the L0 read preference inverted
+     - Not caught. The RTL alternates host reads and writes at L0 and takes the write first after a reset, while the plan puts host reads ahead of writes. A test written from the plan fails the unchanged RTL, so the documents and the RTL must be brought into line first.

@@ -2379,6 +2379,42 @@ module bisf_tb;
     end
   endtask
 
+  // the second of two misses to one set passes l0 in the cycle after the first has decided at l3,
+  // two cycles later than it would on its own
+  localparam int SET_LOCK_LATENCY = MISS_LATENCY + 2;
+
+  function automatic longint commit_latency(int mark, line_t a);
+    for (int i = mark; i < model.commit_log.size(); i++) begin
+      if (model.commit_log[i].addr == a) begin
+        return model.commit_log[i].latency;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic collide_set_lock();
+    line_t first;
+    line_t second;
+    longint latency[2];
+    int mark;
+    for (int s = 0; s < SLICES; s++) begin
+      used_sets[s] = '0;
+      first = fresh_line(s);
+      second = make_line(s, int'(set_of(first)), 35'(random64()));
+      wait_quiet();
+      mark = model.commit_log.size();
+      send_write(first, 0);
+      send_write(second, 0);
+      wait_quiet();
+      latency[0] = commit_latency(mark, first);
+      latency[1] = commit_latency(mark, second);
+      if (latency[0] != MISS_LATENCY || latency[1] != SET_LOCK_LATENCY) begin
+        fail($sformatf("two misses to one set of slice %0d, back to back, left on cmt_ %0d and %0d cycles after wreq_, expected %0d and %0d",
+                       s, latency[0], latency[1], MISS_LATENCY, SET_LOCK_LATENCY));
+      end
+    end
+  endtask
+
   // every write tracker that a slice allows waits for BIRsp at once, even slices at a limit of 23, and the
   // answers come back youngest first while writes with a predecessor wait for the trackers that free up
   localparam int FILL_LIMIT = 23;
@@ -2514,6 +2550,7 @@ module bisf_tb;
     model_read_overtakes_write_at_l0();
     model_same_set_back_to_back();
     model_line_order_after_wake();
+    collide_set_lock();
     collide_tracker_fill();
     collide_read_fill();
     expect_reg(0, REG_STALE_RESPONSES, 16'h0, "STALE_RESPONSES after the collisions");
@@ -3256,6 +3293,34 @@ module bisf_tb;
   localparam int FLOOD_SLICE = 2;
   localparam int FLOOD_RESPONSES = 65536 + 64;
 
+  // the stuck cells sit in payload word 63 (data bit 255 of beat 1) and tracker word 31, which no tracker
+  // below TRACKERS addresses; every write tracker of the slice holds a write with data bit 255 and
+  // requester ID bit 11 clear, so a write that reached an unused word would leave with one of them set
+  task automatic faults_fill_trackers(int slice);
+    line_t lines[$];
+    int mark;
+    int last;
+    used_sets[slice] = '0;
+    for (int i = 0; i < TRACKERS; i++) begin
+      lines.push_back(fresh_line(slice));
+      send_read(1'b0, i % HOSTS, lines[i]);
+    end
+    wait_quiet();
+
+    hold_answers = 1'b1;
+    mark = model.bisnp_log.size();
+    for (int i = 0; i < TRACKERS; i++) begin
+      send_write(lines[i], 0);
+      last = write_queue.size() - 1;
+      write_queue[last].data1[255] = 1'b0;
+      write_queue[last].rqid[11] = 1'b0;
+    end
+    wait_bisnp_count(mark + TRACKERS, $sformatf("writes that fill every tracker of slice %0d", slice));
+    hold_answers = 1'b0;
+    release_answers('0, 1'b1);
+    wait_quiet();
+  endtask
+
   task automatic test_faults();
     logic [15:0] control;
     logic [15:0] value;
@@ -3295,6 +3360,13 @@ module bisf_tb;
                $sformatf("PROTOCOL_ERRORS after %0d responses to trackers that wait for nothing", flood_sent));
     expect_reg(FLOOD_SLICE + 2, REG_PROTOCOL_ERRORS, 16'h0, "PROTOCOL_ERRORS of the next slice");
     expect_reg(0, REG_STALE_RESPONSES, 16'h0, "STALE_RESPONSES after a stream of current responses");
+
+    // the stuck payload and tracker words stay out of use
+    for (int s = 0; s < SLICES; s++) begin
+      if (stuck_macros(s)[10:8] != '0) begin
+        faults_fill_trackers(s);
+      end
+    end
     short_traffic(10, 4);
   endtask
 
