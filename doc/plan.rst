@@ -186,7 +186,7 @@ Top
    * - Response routing
      - Registers the eight ``birsp_`` lanes, drops and counts a response whose epoch is not the current one, and broadcasts all eight lanes to every slice as shared lane data with one valid per slice and lane.
    * - Commit arbiter
-     - Grants one slice every two cycles, back to back, when it holds two ``cmt_`` credits. The granted slice drives its row's commit bus and the others drive zero. Each row's bus is OR-merged toward the west, where the two rows are merged into the ``cmt_`` output register.
+     - Grants one slice every two cycles, back to back, when it holds two ``cmt_`` credits. The granted slice drives its row's commit bus and the others drive zero. Each row's bus is OR-merged toward the west, where the two rows are merged into the ``cmt_`` output register. Line bits 2:0 are restored behind that register, from its address bits and the registered slice number, because the far slices' merged address leaves no time in its cycle for the hash (layout spine-5 in the runs); the cycle in which beat 0 leaves is unchanged.
    * - BISnp arbiter
      - Grants one slice per cycle over the whole unit, with the same OR-merge. Adds the epoch and slice number to the BITag and restores line bits 2:0.
    * - Completion arbiters

@@ -37,7 +37,8 @@ module bisf_top_commit (
   logic [2:0]   upper_hash;
   logic         valid_q;
   logic         beat_q;
-  logic [45:0]  addr_q;
+  logic [45:3]  addr_q;
+  logic [2:0]   slice_q;
   logic [31:0]  mask_q;
   logic [255:0] data_q;
 
@@ -96,9 +97,11 @@ module bisf_top_commit (
   assign south_data  = slice_data[4] | slice_data[5] | slice_data[6] | slice_data[7];
   assign bus_addr    = north_addr | south_addr;
 
-  // line bits 2:0 from the slice number and the upper groups
+  // line bits 2:0 from the slice number and the upper groups, restored
+  // behind the output register: the far slices' merged address has no time
+  // left in its cycle for the hash
   bisf_top_hash u_restore (
-    .addr  ({bus_addr, 3'b000}),
+    .addr  ({addr_q, 3'b000}),
     .slice (upper_hash)
   );
 
@@ -112,14 +115,15 @@ module bisf_top_commit (
 
   always_ff @(posedge clk) begin
     beat_q <= north_beat | south_beat;
-    addr_q <= {bus_addr, bus_slice ^ upper_hash};
+    addr_q <= bus_addr;
+    slice_q <= bus_slice;
     mask_q <= north_mask | south_mask;
     data_q <= north_data | south_data;
   end
 
   assign cmt_valid = valid_q;
   assign cmt_beat  = beat_q;
-  assign cmt_addr  = addr_q;
+  assign cmt_addr  = {addr_q, slice_q ^ upper_hash};
   assign cmt_mask  = mask_q;
   assign cmt_data  = data_q;
 
