@@ -53,15 +53,20 @@ set estimate_signal_layer M6
 # top grid straps: layer width spacing pitch offset. Two M9 straps of the
 # deck's widest 4 um lie under each 16 um bump pad column, at its edges (VDD
 # at x = 25 + 50 i um, VSS 25 um further east), so that a pad's current enters
-# over its whole width; M8 takes its widest 2 um at a 10 um pitch for each rail
+# over its whole width; M8 takes its widest 2 um at a 6 um pitch for each rail,
+# at the wide-metal spacing of 1 um, because the current of a slice's middle
+# runs on M8 for up to 20 um to the nearest strap of its rail on M9
 set top_straps {
   M5 0.12 0.072 10.8 2.0
   M6 0.288 0.096 21.6 5.0
   M7 0.544 0.256 10.8 1.0
-  M8 2.0 3.0 10.0 2.0
+  M8 2.0 1.0 6.0 2.0
   M9 4.0 21.0 50.0 18.784
   M9 4.0 21.0 50.0 30.784
 }
+
+# width and spacing of the M7 strap pair over each slice's middle line
+set slice_middle_strap {0.544 0.256}
 
 # slices and row merges after placement
 # the tracks of M3 and M5 meet every 0.144 um, the grid of the slices' pins
@@ -70,13 +75,17 @@ set pin_keepout 3.0
 set merge_gate OR2x2_ASAP7_75t_R
 set merge_buffer BUFx2_ASAP7_75t_R
 
-# spine buses: a repeater in each slice column, about 196 um apart, which
-# takes about 90 ps a column at SS. the chains stand in three bands across the
-# spine, on levels two rows apart, clear of the pin strips
+# spine buses: a repeater in each slice column, about 196 um apart, and one
+# between columns, so that no repeater drives more wire along the spine than
+# the span below. the chains stand in three bands across the spine, on levels
+# two rows apart, clear of the pin strips
 set spine_repeater_master BUFx12f_ASAP7_75t_L
 set spine_band_margin 5.0
 set spine_level_pitch 0.54
 set spine_min_span 100.0
+set spine_repeater_span 110.0
+# the buffer at each column that drives its two slice pins
+set spine_tap_master BUFx6f_ASAP7_75t_L
 set spine_excluded_pins {clk ring_clk test_mode scan_in*}
 # scan_en also loads the top's own scan flops, whose tree stays
 set spine_split_pins {scan_en}
@@ -105,7 +114,6 @@ set port_buffer_master BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_layer_adjustments {}
-set route_hold_margin 5
 set route_repair_rounds 2
 set routed_hold_margin 5
 

@@ -7,7 +7,8 @@ TOP_SLICE_VIEWS ?= $(SLICE)/views
 TOP_BACKEND_ENV = $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_SCAN_REPORT=$(SLICE)/scan_chains.rpt
 
 # slices on the routing grid, row merges as chains, scan chains, clock trees
-# with setup and hold repair, then hold in scan shift
+# with setup repair, then hold in scan shift on the estimate; hold in both
+# modes is repaired again on the routed wires (top_hold below)
 cts-top: $(TOP)/4_cts.odb
 $(TOP)/4_cts.odb: $(TOP)/3_place.def $(TOP_SLICE_VIEWS)/bisf_slice.lef $(SLICE)/scan_chains.rpt flow/top_prepare.tcl flow/top_scan_stitch.tcl flow/top_cts.tcl flow/slice_clock.tcl flow/top_clock_report.tcl flow/clock_report.tcl flow/scan_hold.tcl
 	$(call run_stage,top_prepare,$(TOP),$(TOP_BACKEND_ENV))
@@ -33,8 +34,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb flow/top_route.tcl $(route_che
 
 # the routed top's parasitics as sign-off's extractor reads them
 $(TOP)/5_2_route.rcx.spef: $(TOP)/5_2_route.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
-	DEF=$(TOP)/5_2_route.def BLOCK_LEFS=$(TOP_SLICE_VIEWS)/bisf_slice.lef SPEF=$@ \
-	  openroad -no_init -no_splash -exit flow/extract_rcx.tcl > $(TOP)/extract_rcx.log 2>&1 || (tail -20 $(TOP)/extract_rcx.log; exit 1)
+	$(call top_rcx,$(TOP)/5_2_route)
 
 # the routed database repaired on extracted wires, as a scripted change
 eco-top: $(TOP)/5_3_eco.odb
@@ -43,10 +43,30 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.rcx.spef flow/top_eco.
 	$(call record_run,top_eco,$(TOP))
 	cat $(TOP)/top_eco.figures
 
+# hold repaired on sign-off's extraction of the routed wires, in func and
+# then in shift, each on the wires of the stage before
+define top_rcx
+	DEF=$(1).def BLOCK_LEFS=$(TOP_SLICE_VIEWS)/bisf_slice.lef SPEF=$(1).rcx.spef \
+	  openroad -no_init -no_splash -exit flow/extract_rcx.tcl > $(1).rcx.log 2>&1 || (tail -20 $(1).rcx.log; exit 1)
+endef
+$(TOP)/5_3_eco.rcx.spef: $(TOP)/5_3_eco.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call top_rcx,$(TOP)/5_3_eco)
+$(TOP)/5_4_hold.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.rcx.spef flow/top_hold.tcl $(route_check)
+	$(call run_stage,top_hold,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_3_eco.rcx.spef HOLD_IN=5_3_eco HOLD_OUT=5_4_hold,top_hold_func)
+	cat $(TOP)/top_hold_func.figures >> $(FLOW_BUILD)/runs.txt
+	cat $(TOP)/top_hold_func.figures
+$(TOP)/5_4_hold.rcx.spef: $(TOP)/5_4_hold.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call top_rcx,$(TOP)/5_4_hold)
+hold-top: $(TOP)/5_5_hold_shift.odb
+$(TOP)/5_5_hold_shift.odb: $(TOP)/5_4_hold.odb $(TOP)/5_4_hold.rcx.spef flow/top_hold.tcl $(route_check)
+	$(call run_stage,top_hold,$(TOP),$(TOP_BACKEND_ENV) SDC_MODE=shift RCX_SPEF=$(TOP)/5_4_hold.rcx.spef HOLD_IN=5_4_hold HOLD_OUT=5_5_hold_shift,top_hold_shift)
+	cat $(TOP)/top_hold_shift.figures >> $(FLOW_BUILD)/runs.txt
+	cat $(TOP)/top_hold_shift.figures
+
 # routed database, netlist and DEF, and the GDS merged with the kit's cells
 # and the slice's own GDS by KLayout
 gds-top: $(TOP)/final.gds
-$(TOP)/final.def: $(TOP)/5_3_eco.odb flow/top_finish.tcl
+$(TOP)/final.def: $(TOP)/5_5_hold_shift.odb flow/top_finish.tcl
 	$(call run_stage,top_finish,$(TOP),$(TOP_BACKEND_ENV))
 	$(call record_run,top_finish,$(TOP))
 	cat $(TOP)/top_finish.figures
@@ -55,7 +75,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/top_gds.py
 	  -rd slice_gds=$(SLICE)/final.gds -r flow/top_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 	tail -1 $(TOP)/gds.log
 
-.PHONY: cts-top route-top eco-top gds-top
+.PHONY: cts-top route-top eco-top hold-top gds-top
 
 # hand-off views of the unit: GDS, abstract, Liberty of each corner from a
 # session of its own, netlist, parasitics and the constraints of each mode,

@@ -204,8 +204,11 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# hold waits for the routed wires as sign-off extracts them (flow/top_hold.tcl):
+# on this stage's estimates the repair put about 2,300 hold buffers on paths
+# that sign-off's extraction of the routed top gives 140 to 230 ps of hold
+# slack, and they cost the far slices' paths up to 190 ps of setup
 repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # the routed top changed as a script on its database: the top's registers
-# rebalanced against the slices on extracted wires, then setup and hold
-# repaired, each change routed again
+# rebalanced against the slices on extracted wires, then setup, slew and
+# capacitance repaired, each change routed again
 source flow/load.tcl
 source flow/slice_clock.tcl
 set results $::env(RESULTS)
@@ -57,10 +57,12 @@ foreach clock $trunk_clocks {
   puts [format "%s: slice registers after the top's by %.1f ps, routed again (by the layout tool's own extraction)" $clock [clock_balance $clock]]
 }
 
-# setup and hold on extracted wires
+# setup, slew and capacitance on extracted wires; hold follows in its own
+# stage on sign-off's extraction
 source $::env(ROUTED_REPAIR)
 source $::env(ROUTE_CHECK)
 write_db $results/5_3_eco.odb
+write_def $results/5_3_eco.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_3_eco.spef

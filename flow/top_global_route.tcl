@@ -1,5 +1,5 @@
-# global routing of the top, signals on M2 to M7, with setup and hold
-# repaired on the routed estimate
+# global routing of the top, signals on M2 to M7, with setup repaired on the
+# routed estimate; hold waits for the routed wires (flow/top_hold.tcl)
 source flow/load.tcl
 set results $::env(RESULTS)
 set_thread_count 4
@@ -23,7 +23,6 @@ report_worst_slack -min -digits 1
 # in 29,000 buffers at this stage and lost 100 ps more than it gained
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt

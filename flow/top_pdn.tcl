@@ -25,6 +25,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each slice's M6 supply pins meet the M7 straps above them
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo $slice_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+# sign-off's drop analysis draws a block's current from the middle of each of
+# its supply pins, so each slice gets an M7 strap of each rail over its middle:
+# VSS, the rail with the larger drop, over the middle line and VDD beside it
+set slice_width [[[ord::get_db] findMaster $slice_master] getWidth]
+set slice_width [expr {$slice_width / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+lassign $slice_middle_strap width spacing
+add_pdn_stripe -grid slices -layer M7 -width $width -spacing $spacing -pitch $slice_width \
+  -offset [expr {$slice_width / 2 - $width - $spacing / 2}] -starts_with POWER
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 write_db $results/2_3_grid.odb

@@ -226,7 +226,8 @@ foreach entry $roots {
 
   # one chain a row, from its east end: a gate in each column at the pin's
   # place along the spine, each followed by a repeater that drives the wire
-  # to the next column. the row's east end gets a repeater of its own
+  # to the next column, with repeaters between columns as the span asks. the
+  # row's east end gets a repeater of its own
   set heads {}
   dict for {row members} $rows {
     set head "NULL"
@@ -238,8 +239,16 @@ foreach entry $roots {
       set pin_x [um [[[dict get $by_slice $name] getBBox] xMin]]
       if {$head eq "NULL"} {
         set head [spine_repeater $net $pin_x $y merge_${rebuilt}_${name}_head]
+        set last_x $pin_x
         continue
       }
+      # evenly spaced repeaters on a stretch longer than the repeater span
+      set stretches [expr {int(ceil(abs($pin_x - $last_x) / $spine_repeater_span))}]
+      for {set k 1} {$k < $stretches} {incr k} {
+        set mid_x [expr {$last_x + ($pin_x - $last_x) * $k / double($stretches)}]
+        set head [spine_repeater $head $mid_x $y merge_${rebuilt}_${name}_mid$k]
+      }
+      set last_x $pin_x
       set gate [odb::dbInst_create $block $or_master merge_${rebuilt}_$name]
       set output [odb::dbNet_create $block merge_${rebuilt}_${name}_net]
       [$gate findITerm A] connect $head
@@ -251,6 +260,12 @@ foreach entry $roots {
       set head [spine_repeater $output $pin_x $y merge_${rebuilt}_${name}_repeater]
     }
     if {$head ne "NULL"} {
+      # repeaters on the way from the row's west end to the old root's place
+      set stretches [expr {int(ceil(abs([um $root_x] - $last_x) / $spine_repeater_span))}]
+      for {set k 1} {$k < $stretches} {incr k} {
+        set mid_x [expr {$last_x + ([um $root_x] - $last_x) * $k / double($stretches)}]
+        set head [spine_repeater $head $mid_x $y merge_${rebuilt}_${row}_end$k]
+      }
       lappend heads $head
     }
   }
@@ -283,11 +298,11 @@ puts "row merges rebuilt as chains: $rebuilt trees, $removed gates and buffers r
 
 # spine buses
 # a net between the top's logic and the slices is laid out as the plan's spine
-# bus: the buffers that placement put on it go, and a repeater stands in each
-# slice column that the net passes, in the spine's middle band at the place of
-# the bit's pins. the repeater drives the column's two slice pins and the
-# wire to the next column. nets that stay within one column are left to the
-# repairs, as are the clocks, the test controls and the scan chains
+# bus: the buffers that placement put on it go, and a tap and a repeater stand
+# in each slice column that the net passes, in the spine's middle band at the
+# place of the bit's pins. the tap drives the column's two slice pins and the
+# repeater the wire to the next column. nets that stay within one column are
+# left to the repairs, as are the clocks, the test controls and the scan chains
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -300,6 +315,19 @@ proc is_plain_buffer {inst} {
   expr {[is_buffer $inst] && [$inst getName] ni $::spine_kept}
 }
 set spine_kept [lmap inst $repeaters {$inst getName}]
+set tap_master [$db findMaster $spine_tap_master]
+# a buffer of master at x, y driven by input; returns its new output net
+proc spine_buffer {master name input x y} {
+  global block repeaters
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend repeaters $inst
+  return $output
+}
 
 # roots: nets driven by a cell other than a plain buffer, or by a port, that
 # reach a slice pin through plain buffers alone
@@ -399,7 +427,7 @@ dict for {name root} $spine_roots {
     }
   }
 
-  # a chain east and a chain west of the root, a repeater in each column
+  # a chain east and a chain west of the root, a tap and a repeater in each column
   set east {}
   set west {}
   foreach x $xs {
@@ -412,21 +440,31 @@ dict for {name root} $spine_roots {
   foreach chain [list $east $west] {
     set head $root
     set index 0
+    set last_x $root_x
+    set y [band_y middle $spine_nets]
     foreach x $chain {
-      set inst [odb::dbInst_create $block $repeater_master spine_${spine_nets}_$index]
-      set output [odb::dbNet_create $block spine_${spine_nets}_${index}_net]
-      [$inst findITerm A] connect $head
-      [$inst findITerm Y] connect $output
+      # a stretch longer than the repeater span gets evenly spaced repeaters
+      # of its own, which drive the next one alone
+      set stretches [expr {int(ceil(abs($x - $last_x) / $spine_repeater_span))}]
+      for {set k 1} {$k < $stretches} {incr k} {
+        set mid_x [expr {$last_x + ($x - $last_x) * $k / double($stretches)}]
+        set head [spine_buffer $repeater_master spine_${spine_nets}_${index}_mid$k $head $mid_x $y]
+        incr spine_added
+      }
+      set last_x $x
+      # the column's slice pins hang on a tap of their own, so that the hold
+      # buffers of a near column stand on its tap net and not on the chain
+      set tap_net [spine_buffer $tap_master spine_${spine_nets}_${index}_tap $head $x $y]
       foreach iterm [dict get $columns $x] {
         $iterm disconnect
-        $iterm connect $output
+        $iterm connect $tap_net
       }
-      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [band_y middle $spine_nets]]
-      $inst setPlacementStatus PLACED
-      lappend repeaters $inst
-      set head $output
-      incr index
       incr spine_added
+      if {$x ne [lindex $chain end]} {
+        set head [spine_buffer $repeater_master spine_${spine_nets}_$index $head $x $y]
+        incr spine_added
+      }
+      incr index
     }
     incr spine_nets
   }
@@ -450,6 +488,14 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_touch [get_cells [lmap inst $repeaters {$inst getName}]]
+# the wires that the repeaters drive are sized by the repeaters' spacing, so
+# the repairs put no buffers on them: on estimated wires their slew repair and
+# rebuffering strung BUFx2 and BUFx3 cells in series with each repeater, which
+# took a column from about 90 ps to 180 at SS on sign-off's extraction. a
+# tap's net to its slice pins stays free for hold buffers
+set_dont_touch [get_nets [lmap inst $repeaters {
+  expr {[string match *_tap [$inst getName]] ? [continue] : [[[$inst findITerm Y] getNet] getName]}
+}]]
 source flow/supplies.tcl
 detailed_placement
 foreach strip $strips {

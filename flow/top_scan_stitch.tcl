@@ -21,6 +21,53 @@ if {0 in $slice_lengths} {
   error "the slice scan report gives no length for some chains: $slice_lengths"
 }
 
+# the wire from slice 7's scan output to the port buffer on the west edge,
+# about 360 um, runs through repeaters at most a spine span apart: a short
+# way into the spine, west along it and down the west band. the repairs put
+# no buffers on it, and the port buffer takes the repeaters' strength.
+# returns the net that the port buffer takes
+set repeater_master [[ord::get_db] findMaster $spine_repeater_master]
+set port_chain_cells {}
+set port_chain_nets {}
+proc port_chain {source port_buffer chain} {
+  global block repeater_master spine_repeater_span spine_band_margin port_chain_cells port_chain_nets
+  set net [$source getNet]
+  set pin_box [$source getBBox]
+  set pin_x [um [$pin_box xMin]]
+  set pin_y [um [$pin_box yMin]]
+  set slice_box [[$source getInst] getBBox]
+  set into [expr {[um [$slice_box yMax]] - $pin_y < $pin_y - [um [$slice_box yMin]] ? 1 : -1}]
+  set spine_y [expr {$pin_y + $into * $spine_band_margin}]
+  set buffer_box [$port_buffer getBBox]
+  set west_x [um [$buffer_box xMin]]
+  set port_y [um [$buffer_box yMin]]
+  set across [expr {abs($pin_x - $west_x)}]
+  set length [expr {$across + abs($spine_y - $port_y)}]
+  set stretches [expr {int(ceil($length / $spine_repeater_span))}]
+  for {set k 0} {$k < $stretches} {incr k} {
+    set along [expr {$length * $k / double($stretches)}]
+    if {$along <= $across} {
+      set x [expr {$pin_x - $along}]
+      set y $spine_y
+    } else {
+      set x $west_x
+      set y [expr {$spine_y + ($port_y - $spine_y) * ($along - $across) / abs($spine_y - $port_y)}]
+    }
+    set inst [odb::dbInst_create $block $repeater_master scan_out_${chain}_repeater_$k]
+    set output [odb::dbNet_create $block scan_out_${chain}_repeater_${k}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend port_chain_cells [$inst getName]
+    lappend port_chain_nets [$output getName]
+    set net $output
+  }
+  $port_buffer swapMaster $repeater_master
+  lappend port_chain_cells [$port_buffer getName]
+  return $net
+}
+
 # clock port behind a clock pin, through buffers and clock gates
 proc clock_port {net} {
   while {$net ne "NULL"} {
@@ -232,7 +279,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer_input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   lappend stale [$buffer_input getNet]
   $buffer_input disconnect
-  $buffer_input connect [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
+  set slice_output [$last_slice findITerm "scan_out\[$chain\]"]
+  $buffer_input connect [port_chain $slice_output $driver $chain]
 
   set whole [expr {$length + $slice_count * [lindex $slice_lengths $chain]}]
   lappend lengths $whole
@@ -241,6 +289,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $chain $whole $length [lindex $slice_lengths $chain] $latches [join [dict keys $segments] " then "] $wire]
 }
 remove_unloaded $stale
+set_dont_touch [get_cells $port_chain_cells]
+set_dont_touch [get_nets $port_chain_nets]
 source flow/supplies.tcl
 
 detailed_placement
