@@ -98,7 +98,7 @@ $(HANDOFF)/bisf_top.lef: $(TOP)/final.gds flow/top_views.tcl $(TOP_SLICE_VIEWS)/
 
 # layout pictures of both routed levels for the run records
 pictures: $(SLICE)/final.def $(TOP)/final.def flow/picture.tcl
-	DESIGN=bisf_slice DEF=$(SLICE)/final.def IMAGE=runs/bisf_slice_route.png openroad -no_init -no_splash -exit flow/picture.tcl
-	DESIGN=bisf_top SLICE_VIEWS=$(TOP_SLICE_VIEWS) DEF=$(TOP)/final.def IMAGE=runs/bisf_top_route.png openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=bisf_slice DEF=$(SLICE)/final.def IMAGE=runs/bisf_slice_route.png openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=bisf_top SLICE_VIEWS=$(TOP_SLICE_VIEWS) DEF=$(TOP)/final.def IMAGE=runs/bisf_top_route.png openroad -no_init -no_splash -exit flow/picture.tcl
 
 .PHONY: pictures

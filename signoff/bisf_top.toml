@@ -423,6 +423,6 @@ reason = "the stage register behind each reset synchronizer sees an assert throu
 # scan links between the levels
 [[crossing]]
 scheme = "other"
-from = ["u_completion_north.u_arbiter.grant_q[3]", "u_response.rsp_valid_q", "u_snoop.u_arbiter.credits_q[7]", "u_write_ingress.g_entry[3].entry_data_q[237]", "u_write_ingress.head_data_q[189]", "u_slice_*.scan_out"]
+from = ["u_*"]
 to = ["u_slice_*.scan_in"]
-reason = "scan chain links into the slices: outside shift scan_en is 0, so the slice chain's head latch passes a value that no flop takes; in shift every clock runs from one tester edge"
+reason = "scan chain links into the slices, from the last flop of each top segment (which the stitch by location chooses anew with each placement) or from the previous slice: outside shift scan_en is 0, so the slice chain's head latch passes a value that no flop takes; in shift every clock runs from one tester edge"
