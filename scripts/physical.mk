@@ -122,8 +122,33 @@ check-ir-sum-cases:
 	done; \
 	echo "PASS check-ir-sum-cases: the top over its share, the top without drop figures and the missing report were refused"
 
+# DRC markers that the top's sign-off finds only because the SRAMs inside the
+# slice's GDS have no layout: every marker of the rule must lie on an SRAM's
+# M4 pin shape, where the SRAM's own supply bar covers the via's enclosure.
+# the top's run is named by SRAM_BARS_DRC, its GDS by SRAM_BARS_GDS
+SRAM_BARS_GDS ?= $(BUILD)/flow/bisf_top/final.gds
+SRAM_BARS_DRC ?= $(BUILD)/signoff/bisf_top/drc/violations.txt
+SRAM_BARS_RULE ?= M4.W.3
+SRAM_LEFS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram_32x46,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+sram_bars = python3 scripts/check_sram_bars.py --rule $(SRAM_BARS_RULE) $(SRAM_LEFS)
+
+check-sram-bars: check-sram-bars-cases
+	$(sram_bars) --gds $(SRAM_BARS_GDS) --violations $(SRAM_BARS_DRC)
+
+# one SRAM cell placed mirrored: a marker on its supply bar passes, one beside
+# it fails
+check-sram-bars-cases:
+	@mkdir -p $(BUILD)/checks/sram_bars
+	@python3 tests/cases/sram_bars_layout.py $(BUILD)/checks/sram_bars/case.gds
+	@$(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_on.txt > /dev/null \
+	  || (echo "FAIL check-sram-bars-cases: a marker on the SRAM's bar was refused"; exit 1)
+	@result=$$($(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_off.txt); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! echo "$$result" | grep -q "^FAIL sram_bars:"; then echo "FAIL check-sram-bars-cases: a marker off the SRAM gave exit $$status"; exit 1; fi; \
+	  echo "PASS check-sram-bars-cases: the marker off the SRAM's pins was refused"
+
 # every case first, then the checks on the levels as they stand
-check-physical-cases: check-outline-cases check-channels-cases check-clock-cases check-ir-sum-cases
+check-physical-cases: check-outline-cases check-channels-cases check-clock-cases check-ir-sum-cases check-sram-bars-cases
 check-physical: check-outline check-channels check-clock check-ir-sum
 
-.PHONY: check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-physical check-physical-cases
+.PHONY: check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-sram-bars check-sram-bars-cases check-physical check-physical-cases
