@@ -66,13 +66,13 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles.
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - latency passed (11 cycles); the spine paths miss by 110 ps at SS after the routed ECO (spine-2, ``runs/top_spine.rst``) and by 108 ps in flat timing, open
+     - latency passed (11 cycles); with a repeater at most 110 um apart on every spine bus and merge, the buses into the far column miss by up to 40 ps at SS and the top's worst path by 52 ps in sign-off (spine-9, ``runs/signoff_second.rst``); flat timing misses by 128 ps; open
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
      - 0.5% in the slice and 2.5% in the top, fed at source points on the M9 straps under 16 um pads.
      - Sign-off ir check at both levels, and the sum of the two (``make check-ir-sum``)
-     - slice 0.52% on VDD, over its 0.5%, and 0.47% on VSS (route-2); top 5.22% and 5.94% with the slices' power, sum 5.74% and 6.41% (``runs/signoff_first.rst``), open
+     - passed: slice 0.334% and 0.414% (route-3), top 1.96% and 2.16% with the slices' power (spine-9), sum 2.29% and 2.57% (``runs/signoff_second.rst``)
    * - 11
      - Host 3 caches line A, the links go idle, BIST erases the filter, and the next peer write to A commits with no BISnp. A write sent during the run on credits already held loses its beats at the collars and commits march data. A core reset during the start's handshake launches the run after the reset, while credits are being returned.
      - serious

@@ -136,5 +136,15 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 0 (router)
      - 5,738
      - 35,088
+   * - spine-9
+     - top, repeaters on every long wire, hold on sign-off's extraction, M7 over the slices' middles and M8 at 6 um (commit c91816a), route-3's slice
+     - GDS
+     - -0.052 (sign-off, SS)
+     - -1.621
+     - +0.013 (sign-off)
+     - 2 edges after repair
+     - 0 (router); 9,382 M4.W.3 on the SRAM bars in sign-off (``signoff_second.rst``)
+     - 6,903
+     - 40,517
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 and spine-2: the spine buses, the clock rebalance after routing and the routed ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-2 and spine-2 (``make pictures``).
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-9: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire and hold on sign-off's extraction), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-3 and spine-9 (``make pictures``).

@@ -8,19 +8,19 @@ bisf_slice,bench_seq_write_gbps,32
 bisf_slice,bench_snoop_round_trip_cycles,249
 bisf_slice,bench_snoop_write_gbps,32
 bisf_slice,bench_stride4k_write_gbps,32
-bisf_slice,cell_area_um2,7803.8
+bisf_slice,cell_area_um2,7746.15
 bisf_slice,core_area_um2,26027.6
 bisf_slice,die_area_um2,26590
 bisf_slice,excepted_endpoints,276
 bisf_slice,exceptions,11
-bisf_slice,hold_slack_ns,0.010023
+bisf_slice,hold_slack_ns,0.006148
 bisf_slice,max_delays_ns,1
 bisf_slice,period_ns,1
-bisf_slice,power_mw,62.812
+bisf_slice,power_mw,62.5265
 bisf_slice,setup_slack_ns,0
 bisf_slice,synth_cells,42672
 bisf_slice,timed_endpoints,58845
-bisf_slice,wire_length_um,504176
+bisf_slice,wire_length_um,503421
 bisf_top,bench_bist_cycles,5155
 bisf_top,bench_bist_macros_passed,88
 bisf_top,bench_miss_latency_cycles,11
@@ -30,16 +30,16 @@ bisf_top,bench_seq_write_gbps,32
 bisf_top,bench_snoop_round_trip_cycles,249
 bisf_top,bench_snoop_write_gbps,32
 bisf_top,bench_stride4k_write_gbps,32
-bisf_top,cell_area_um2,5737.51
+bisf_top,cell_area_um2,6902.52
 bisf_top,core_area_um2,297677
 bisf_top,die_area_um2,298715
-bisf_top,excepted_endpoints,526
+bisf_top,excepted_endpoints,542
 bisf_top,exceptions,16
-bisf_top,hold_slack_ns,0.005533
+bisf_top,hold_slack_ns,0.01329
 bisf_top,max_delays_ns,1
 bisf_top,period_ns,1
-bisf_top,power_mw,21.9318
-bisf_top,setup_slack_ns,-0.211684
-bisf_top,synth_cells,10671
-bisf_top,timed_endpoints,42342
-bisf_top,wire_length_um,1.7041e+06
+bisf_top,power_mw,527.959
+bisf_top,setup_slack_ns,-0.051913
+bisf_top,synth_cells,10676
+bisf_top,timed_endpoints,42348
+bisf_top,wire_length_um,1.71614e+06

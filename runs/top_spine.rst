@@ -123,3 +123,74 @@ Figures at SS in func, with OpenROAD's SPEF of each final layout read into the f
 Trials 2 and 3 rebuilt the slice from slice flow settings that were then being changed and are not part of this record, so their figures do not rebuild from the committed files. Trial 3 added BUFx4f to the chains and came out worse in this reading (top to slice -113 ps over 152 endpoints, slice to top -131 ps), within the spread that the rebuilt slice and a new placement give, so it shows only that the change does no clear harm; the scan head latch it was made for was not measured. In trial 2 the worst paths left are the commit address bits restored after the merge (-113 ps), the completion tags and IDs (-95 ps) and the commit data (-76 ps). A setup repair on OpenROAD's SPEF found no further gain on them: they are wire and merge-chain limited. The next step is a register stage in the row merges, which adds a cycle to commit, completion and BISnp and needs the plan's review before it goes in.
 
 The drop of trial 1's layout, with eight source points under each pad (``signoff run --only power,ir``), read VDD 2.78% and VSS 3.26% against the top's 2.5%, worst at the slices' centres (VSS 22.8 mV at ``u_slice_2``). Spine-2 had read 5.22% and 5.94% with one point a pad on one 4 um strap.
+
+Spine-3 to spine-9: repeaters on every long wire, hold on sign-off's extraction
+-------------------------------------------------------------------------------
+
+Spine-3 is the top rebuilt from the committed files of the previous record (commit e4a5a08) on slice route-3, which was rebuilt too. Each later run changed the flow as below and was rebuilt from synthesis; spine-9 is the layout that the second full sign-off of the top read. The figures are at SS in ``func``, with OpenROAD's SPEF of each final DEF read into the flow's timer, which gives sign-off's figures (see above); they are not sign-off runs, except where a sign-off check is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top to slice
+     - Slice to top
+     - Outputs
+     - Inputs
+     - Failing endpoints
+   * - spine-3
+     - none (committed flow)
+     - -113 ps (152)
+     - -131 ps (38)
+     - -94 ps
+     - -39 ps
+     - 225
+   * - spine-4
+     - a repeater between columns (at most 110 um of spine between repeaters); the repairs leave the repeaters' nets alone
+     - -66 ps (418)
+     - -85 ps (13)
+     - -71 ps
+     - -8 ps
+     - 448
+   * - spine-5
+     - each column's slice pins hang on a tap buffer of their own, so hold buffers for the near column stand on the tap net and not on the chain; repeaters between the merge columns
+     - met
+     - -154 ps (43)
+     - -96 ps
+     - -19 ps
+     - 64
+   * - spine-6
+     - commit line bits 2:0 restored behind the output register (RTL); repeaters from each row's end to the rows gate
+     - met
+     - -61 ps (14)
+     - -61 ps
+     - -17 ps
+     - 28
+   * - spine-7
+     - slice 7's scan outputs run over a chain of repeaters to their ports; no hold repair at the tree or at global routing, and one on OpenROAD's SPEF after the ECO
+     - met
+     - -37 ps (7)
+     - -37 ps
+     - -2 ps
+     - 22
+   * - spine-8
+     - a second hold stage in shift on OpenROAD's SPEF in place of the estimate's shift hold at the tree; M8 at a 6 um pitch
+     - -63 ps (19)
+     - -52 ps (17)
+     - -52 ps
+     - -27 ps
+     - 75
+   * - spine-9
+     - the estimate's shift hold at the tree back, ahead of both hold stages
+     - -40 ps (43)
+     - -41 ps (9)
+     - -41 ps
+     - -49 ps
+     - 95
+
+Why the long wires were slow. The spine chains of spine-3 took 165 to 190 ps a column (196 um), against about 90 ps planned. Between the column repeaters, the repairs had put BUFx2 and BUFx3 cells in series (slew repair at the tree on the estimate, and rebuffering), each driving tens of microns; on one request bit the far column's path held 13 cells where 4 were planned. The row merges lost 50 to 70 ps a column the same way, and the commit address restore after the merge took about 180 ps in three full-adder stages. With the repeaters' nets held (spine-4 onward), a column takes 120 to 140 ps on this extraction (two stretches of 98 um at 45 to 75 ps each).
+
+Why hold cost setup. On spine-6 the capture registers of the merges carried four or five hold buffers each (150 to 190 ps at SS) and the roots of the spine buses up to four, though OpenROAD's SPEF gives those paths 140 to 340 ps of hold slack at FF. They came from the hold repairs at the tree (2,275 buffers on the placement estimate), in the shift-mode stage, and in the ECO, whose own extraction puts the slices' trunks about 60 ps early, so that hold into the top's registers looks short and hold into the slices long. Spine-7 repaired hold only after routing, on OpenROAD's SPEF (``flow/top_hold.tcl``), and had hold met in ``func`` at both corners; but the shift-mode stage still ran on the estimate, and shift hold failed on OpenROAD's SPEF (``rst_n`` to the core synchronizer's reset pin -108 ps at SS, the ring acknowledge synchronizer -24 ps). Spine-8 moved shift hold to OpenROAD's SPEF as well and left out the estimate's stage; the func stage then met 4,181 endpoints short by up to 125 ps (the scan head latches' inputs, the inputs from the ports and the bus into the near column) and put in 7,950 hold buffers, which cost the far column's buses 20 to 60 ps of setup. Spine-9 keeps the estimate's shift stage ahead of the two stages on OpenROAD's SPEF: hold is met in ``func`` and in ``shift`` at SS and FF on OpenROAD's SPEF.
+
+The drop. Sign-off's solver draws a slice's current from one point in the middle of each of its 27 supply straps, and the strap then carries it on M6 to the nearest via into the top's M7: 2.3 mA over 4.7 um of a 0.288 um strap gave about 15 of the 22.8 mV of spine-2's VSS drop. Spine-4 onward put an M7 strap of each rail over each slice's middle line (VSS over it, VDD 0.67 um beside it, ``flow/top_pdn.tcl``), which read VDD 2.34% and VSS 3.10% on spine-5 (``signoff run --only power,ir``). The rest of the VSS drop then lay on M8, where the current of a slice's middle ran up to 20 um to the nearest VSS strap on M9 (the pads of the two rails alternate every 25 um). M8 at a 6 um pitch (2 um wide, 1 um apart, the deck's wide-metal spacing) read VDD 1.96% and VSS 2.16% on spine-8, whose grid spine-9 shares, against the top's 2.5%.
