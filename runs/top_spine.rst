@@ -191,6 +191,6 @@ Spine-3 is the top rebuilt from the committed files of the previous record (comm
 
 Why the long wires were slow. The spine chains of spine-3 took 165 to 190 ps a column (196 um), against about 90 ps planned. Between the column repeaters, the repairs had put BUFx2 and BUFx3 cells in series (slew repair at the tree on the estimate, and rebuffering), each driving tens of microns; on one request bit the far column's path held 13 cells where 4 were planned. The row merges lost 50 to 70 ps a column the same way, and the commit address restore after the merge took about 180 ps in three full-adder stages. With the repeaters' nets held (spine-4 onward), a column takes 120 to 140 ps on this extraction (two stretches of 98 um at 45 to 75 ps each).
 
-Why hold cost setup. On spine-6 the capture registers of the merges carried four or five hold buffers each (150 to 190 ps at SS) and the roots of the spine buses up to four, though OpenROAD's SPEF gives those paths 140 to 340 ps of hold slack at FF. They came from the hold repairs at the tree (2,275 buffers on the placement estimate), in the shift-mode stage, and in the ECO, whose own extraction puts the slices' trunks about 60 ps early, so that hold into the top's registers looks short and hold into the slices long. Spine-7 repaired hold only after routing, on OpenROAD's SPEF (``flow/top_hold.tcl``), and had hold met in ``func`` at both corners; but the shift-mode stage still ran on the estimate, and shift hold failed on OpenROAD's SPEF (``rst_n`` to the core synchronizer's reset pin -108 ps at SS, the ring acknowledge synchronizer -24 ps). Spine-8 moved shift hold to OpenROAD's SPEF as well and left out the estimate's stage; the func stage then met 4,181 endpoints short by up to 125 ps (the scan head latches' inputs, the inputs from the ports and the bus into the near column) and put in 7,950 hold buffers, which cost the far column's buses 20 to 60 ps of setup. Spine-9 keeps the estimate's shift stage ahead of the two stages on OpenROAD's SPEF: hold is met in ``func`` and in ``shift`` at SS and FF on OpenROAD's SPEF.
+Why hold cost setup. On spine-6 the capture registers of the merges carried four or five hold buffers each (150 to 190 ps at SS) and the roots of the spine buses up to four, though OpenROAD's SPEF gives those paths 140 to 340 ps of hold slack at FF. They came from the hold repairs at the tree (2,275 buffers on the placement estimate), in the shift-mode stage, and in the ECO, whose own extraction puts the slices' trunks about 60 ps early, so that hold into the top's registers looks short and hold into the slices long. Spine-7 repaired hold only after routing, on OpenROAD's SPEF (``flow/top_hold.tcl``), and had hold met in ``func`` at both corners; but the shift-mode stage still ran on the estimate, and shift hold failed on OpenROAD's SPEF (``rst_n`` to the core synchronizer's reset pin -108 ps at SS, the ring acknowledge synchronizer -24 ps at FF). Spine-8 moved shift hold to OpenROAD's SPEF as well and left out the estimate's stage; the func stage then met 4,181 endpoints short by up to 125 ps (the scan head latches' inputs, the inputs from the ports and the bus into the near column) and put in 7,950 hold buffers, after which the buses into the far column missed by up to 63 ps where spine-7 had met them. Spine-9 keeps the estimate's shift stage ahead of the two stages on OpenROAD's SPEF: hold is met in ``func`` and in ``shift`` at SS and FF on OpenROAD's SPEF.
 
-The drop. Sign-off's solver draws a slice's current from one point in the middle of each of its 27 supply straps, and the strap then carries it on M6 to the nearest via into the top's M7: 2.3 mA over 4.7 um of a 0.288 um strap gave about 15 of the 22.8 mV of spine-2's VSS drop. Spine-4 onward put an M7 strap of each rail over each slice's middle line (VSS over it, VDD 0.67 um beside it, ``flow/top_pdn.tcl``), which read VDD 2.34% and VSS 3.10% on spine-5 (``signoff run --only power,ir``). The rest of the VSS drop then lay on M8, where the current of a slice's middle ran up to 20 um to the nearest VSS strap on M9 (the pads of the two rails alternate every 25 um). M8 at a 6 um pitch (2 um wide, 1 um apart, the deck's wide-metal spacing) read VDD 1.96% and VSS 2.16% on spine-8, whose grid spine-9 shares, against the top's 2.5%.
+The drop. Sign-off's solver draws a slice's current from one point in the middle of each of its 27 supply straps, and the strap then carries it on M6 to the nearest via into the top's M7: 2.3 mA over 4.7 um of a 0.288 um strap gave about 15 of the 22.8 mV of VSS drop on trial 1's layout. Spine-4 onward put an M7 strap of each rail over each slice's middle line (VSS over it, VDD 0.67 um beside it, ``flow/top_pdn.tcl``), which read VDD 2.34% and VSS 3.10% on spine-5 (``signoff run --only power,ir``). The rest of the VSS drop then lay on M8, where the current of a slice's middle ran up to 20 um to the nearest VSS strap on M9 (the pads of the two rails alternate every 25 um). M8 at a 6 um pitch (2 um wide, 1 um apart, the deck's wide-metal spacing) read VDD 1.96% and VSS 2.16% on spine-8, whose grid spine-9 shares, against the top's 2.5%.
