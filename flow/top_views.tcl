@@ -13,16 +13,15 @@ if {[info exists ::env(VIEW_MODE)]} {
   set ::env(SDC_MODE) $::env(VIEW_MODE)
   read_sdc $::env(SDC)
   write_sdc $dir/${design}_$::env(VIEW_MODE).sdc
-  return
-}
-
-set corner $::env(VIEW_CORNER)
-set ::env(SDC_NO_DRIVERS) 1
-read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -corner $corner -library_name ${design}_$corner $dir/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
-  write_verilog $dir/$design.v
-  write_spef $dir/$design.spef
+} else {
+  set corner $::env(VIEW_CORNER)
+  set ::env(SDC_NO_DRIVERS) 1
+  read_sdc $::env(SDC)
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  write_timing_model -corner $corner -library_name ${design}_$corner $dir/${design}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+    write_verilog $dir/$design.v
+    write_spef $dir/$design.spef
+  }
 }
