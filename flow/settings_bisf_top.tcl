@@ -91,24 +91,38 @@ set spine_excluded_pins {clk ring_clk test_mode scan_in*}
 set spine_split_pins {scan_en}
 
 # clock tree
-# the trunk's buffers stand about 220 um apart along the spine, so that each
-# stretch of clock wire stays short of the slew limit
+# the trunk's buffers stand at most 110 um apart along the spine and in each
+# leg of its split over the columns: at 220 um, spine-10's routed trunk took
+# 100 ps of wire a stretch, reached slice pins 440 to 450 ps after the clock
+# port at SS with 0.31 ns of slew, and the top's registers had to wait 29
+# delay buffers for the slices
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_clocks {clk ring_clk}
 set trunk_ports {test_mode}
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_span 220.0
+set trunk_span 110.0
 set trunk_layers M4:M7
 # the delay chain's falling edges lag its rising ones by about 1 ps a stage
 # with BUFx4f (3.4 with BUFx4), which the scan head latches, open on the low
 # phase, see against the rising edge of the port registers
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
+# the scan head latches hang on a net of the register tree whose rising edge
+# leads the registers' mean by this much at SS (ps). they open on the falling
+# edge, which sign-off's port skew check takes for them; on spine-10 it came
+# 69 ps after the rising one at SS (29 stages of delay buffers and the tree),
+# and the latches 87 ps after the registers' mean. an earlier closing edge
+# also shortens the hold that scan_in needs in shift
+set scan_head_clock_lead 45.0
 set clock_balance_tolerance 12.0
 set clock_delay_limit 24
 set cts_hold_margin 10
 set cts_slew_margin 60
-set port_buffer_master BUFx4_ASAP7_75t_R
+# the port buffers take the budgets' first stage: an input's fans out to the
+# address hash and the ingress entries (about 11 fF), where BUFx4 in RVT took
+# 58 ps at SS on spine-10's placement estimate, about twice what BUFx6f in LVT
+# takes
+set port_buffer_master BUFx6f_ASAP7_75t_L
 
 # routing
 set signal_layers M2-M7

@@ -50,6 +50,22 @@ foreach term [$block getBTerms] {
   }
 }
 set_dont_touch $port_cells
+
+# the wire from an input port to its port buffer takes no buffers: hold
+# repair in shift had put up to three there (about 110 ps at SS on
+# wreq_addr, ahead of the address hash into the ingress head), where they
+# delay every load; held, the repair puts as many (3,043 against 3,038 on
+# spine-11's tree) behind the port buffer, on the short branches alone.
+# ports that drive registers only keep their free wire, and the ports that
+# take a trunk of their own are left to it
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT" || [$term getName] in [concat $trunk_clocks $trunk_ports]} continue
+  set net [$term getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 source flow/supplies.tcl
 detailed_placement
 
@@ -63,6 +79,19 @@ foreach clock $trunk_clocks {
     [[$block findInst $name] findITerm $clock] disconnect
   }
 }
+
+# the scan head latches, whose D is a scan_in port, leave the clock too: the
+# tree builder gave them a branch of their own at the west edge, two levels
+# deeper than the registers' leaves, which put them 42 ps after the registers'
+# mean on the estimate and 70 ps after it in sign-off (50 allowed for
+# registers on port paths). they join a leaf of the built tree below
+set head_latches [lmap inst [$block getInsts] {
+  expr {[string match scan_head_* [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $head_latches {
+  [$inst findITerm CLK] disconnect
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
 source flow/supplies.tcl
 set register_roots {}
@@ -95,11 +124,17 @@ proc add_trunk_buffer {name input x y} {
   return $output
 }
 
-proc split_trunk {clock input column_list level} {
-  global columns spine_y block
+proc split_trunk {clock input column_list level from_x} {
+  global columns spine_y block trunk_span
   set first [lindex $column_list 0]
   set last [lindex $column_list end]
   set x [expr {($first + $last) / 2}]
+  # a leg longer than the span gets repeaters of its own on the way
+  set legs [expr {max(1, int(ceil(abs($x - $from_x) / $trunk_span)))}]
+  for {set k 1} {$k < $legs} {incr k} {
+    set input [add_trunk_buffer ${clock}_trunk_${level}_[expr {round($x)}]_leg_$k $input \
+      [expr {$from_x + $k * ($x - $from_x) / $legs}] $spine_y]
+  }
   set net [add_trunk_buffer ${clock}_trunk_${level}_[expr {round($x)}] $input $x $spine_y]
   if {[llength $column_list] == 1} {
     foreach name [dict get $columns $first] {
@@ -108,8 +143,8 @@ proc split_trunk {clock input column_list level} {
     return
   }
   set half [expr {[llength $column_list] / 2}]
-  split_trunk $clock $net [lrange $column_list 0 $half-1] [expr {$level + 1}]
-  split_trunk $clock $net [lrange $column_list $half end] [expr {$level + 1}]
+  split_trunk $clock $net [lrange $column_list 0 $half-1] [expr {$level + 1}] $x
+  split_trunk $clock $net [lrange $column_list $half end] [expr {$level + 1}] $x
 }
 
 set north_bottom 1e9
@@ -141,14 +176,26 @@ foreach clock [concat $trunk_clocks $trunk_ports] {
   }
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set x $core_left
-  set net [add_trunk_buffer ${clock}_trunk_root [[$block findBTerm $clock] getNet] $x [um [$pin_box yMin]]]
+  set pin_y [um [$pin_box yMin]]
+  set net [add_trunk_buffer ${clock}_trunk_root [[$block findBTerm $clock] getNet] $x $pin_y]
   set column_list [lsort -real [dict keys $columns]]
   set middle [expr {([lindex $column_list 0] + [lindex $column_list end]) / 2}]
-  set repeaters [expr {int(ceil(($middle - $x) / $trunk_span)) - 1}]
+  # the trunk runs from the pin along the west edge to the spine, then along
+  # the spine: the repeaters are spaced over both legs, so that a pin far from
+  # the spine (ring_clk) gets no longer first stretch than the others
+  set leg [expr {abs($spine_y - $pin_y)}]
+  set length [expr {$leg + $middle - $x}]
+  set repeaters [expr {int(ceil($length / $trunk_span)) - 1}]
   for {set i 1} {$i <= $repeaters} {incr i} {
-    set net [add_trunk_buffer ${clock}_trunk_repeater_$i $net [expr {$x + $i * ($middle - $x) / ($repeaters + 1)}] $spine_y]
+    set distance [expr {$i * $length / ($repeaters + 1)}]
+    if {$distance < $leg} {
+      set location [list $x [expr {$pin_y + ($spine_y > $pin_y ? $distance : -$distance)}]]
+    } else {
+      set location [list [expr {$x + $distance - $leg}] $spine_y]
+    }
+    set net [add_trunk_buffer ${clock}_trunk_repeater_$i $net {*}$location]
   }
-  split_trunk $clock $net $column_list 1
+  split_trunk $clock $net $column_list 1 $middle
 }
 source flow/supplies.tcl
 
@@ -197,6 +244,105 @@ set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
 set_dont_touch [get_nets $trunk_nets]
 source flow/supplies.tcl
 detailed_placement
+
+# the scan head latches hang on a buffer of their own beside them, driven
+# from the net of the register tree on clk that brings their rising edge
+# about scan_head_clock_lead before the registers' mean at the slow corner
+# and that lies nearest to them. the net is a tree buffer's output with only
+# buffers between it and the clk port, so that no clock gate stops the
+# latches. the first choice assumes the buffer's delay; the second takes the
+# delay measured on the first
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set head_target [::clock_arrival::mean [dict get [::clock_arrival::sinks $scan_port_clock] slow]]
+set clock_term [$block findBTerm $scan_port_clock]
+proc ungated_clock_net {net} {
+  global clock_term
+  for {set step 0} {$step < 64} {incr step} {
+    if {[$net getName] eq [[$clock_term getNet] getName]} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+set head_x 0.0
+set head_y 0.0
+foreach inst $head_latches {
+  lassign [$inst getLocation] x y
+  set head_x [expr {$head_x + [um $x] / [llength $head_latches]}]
+  set head_y [expr {$head_y + [um $y] / [llength $head_latches]}]
+}
+set head_candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || ![ungated_clock_net $output]} continue
+  lassign [$inst getLocation] x y
+  lappend head_candidates [list $output [pin_arrival [get_pins [$inst getName]/Y] $scan_port_clock slow] \
+    [expr {abs([um $x] - $head_x) + abs([um $y] - $head_y)}]]
+}
+if {[llength $head_candidates] == 0} {
+  error "no ungated net of $scan_port_clock for the scan head latches"
+}
+set head_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] scan_head_clock]
+set head_net [odb::dbNet_create $block scan_head_clock_net]
+$head_net setSigType CLOCK
+[$head_buffer findITerm Y] connect $head_net
+foreach inst $head_latches {
+  [$inst findITerm CLK] connect $head_net
+}
+$head_buffer setLocation [ord::microns_to_dbu $head_x] [ord::microns_to_dbu $head_y]
+$head_buffer setPlacementStatus PLACED
+source flow/supplies.tcl
+detailed_placement
+# the nets that a model of the buffer and its wire (20 ps and 0.2 ps a um)
+# puts nearest to the lead are each tried, and the one whose measured lead
+# comes nearest wins; within 5 ps of it, the nearest to the latches
+proc head_model_cost {candidate} {
+  global head_target scan_head_clock_lead
+  lassign $candidate net arrival distance
+  expr {abs($head_target - $arrival - 20.0 - 0.2 * $distance - $scan_head_clock_lead)}
+}
+set head_trials [lrange [lsort -real -command {apply {{a b} {
+  expr {[head_model_cost $a] < [head_model_cost $b] ? -1 : [head_model_cost $a] > [head_model_cost $b] ? 1 : 0}
+}}} $head_candidates] 0 11]
+proc head_try {net} {
+  global head_buffer head_latches scan_port_clock head_target
+  [$head_buffer findITerm A] disconnect
+  [$head_buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set arrivals [lmap inst $head_latches {pin_arrival [get_pins [$inst getName]/CLK] $scan_port_clock slow}]
+  return [list [expr {$head_target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set head_best ""
+foreach candidate $head_trials {
+  lassign $candidate net arrival distance
+  set lead [lindex [head_try $net] 0]
+  set miss [expr {max(0.0, abs($lead - $scan_head_clock_lead) - 5.0)}]
+  puts [format "scan head latches on %s (%.0f um away): %.1f ps ahead of the registers' mean" [$net getName] $distance $lead]
+  if {$head_best eq "" || $miss < [lindex $head_best 1] || ($miss == [lindex $head_best 1] && $distance < [lindex $head_best 2])} {
+    set head_best [list $net $miss $distance]
+  }
+}
+lassign [head_try [lindex $head_best 0]] lead earliest latest
+puts [format "scan head latches on %s through scan_head_clock: rising at %.1f to %.1f ps, %.1f ps ahead of the registers' mean at the slow corner" \
+  [[lindex $head_best 0] getName] $earliest $latest $lead]
+set_dont_touch [get_cells scan_head_clock]
 
 # port budgets now count from the mean arrival of the built tree
 read_sdc $::env(SDC)
