@@ -63,10 +63,26 @@ $(TOP)/5_5_hold_shift.odb: $(TOP)/5_4_hold.odb $(TOP)/5_4_hold.rcx.spef flow/top
 	cat $(TOP)/top_hold_shift.figures >> $(FLOW_BUILD)/runs.txt
 	cat $(TOP)/top_hold_shift.figures
 
+# hold buffers that sit on paths missing setup are taken out where hold
+# stays met without them (func, on sign-off's extraction of the stage
+# before); hold is then checked in func and shift on the new wires
+$(TOP)/5_5_hold_shift.rcx.spef: $(TOP)/5_5_hold_shift.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call top_rcx,$(TOP)/5_5_hold_shift)
+$(TOP)/5_6_setup.odb: $(TOP)/5_5_hold_shift.odb $(TOP)/5_5_hold_shift.rcx.spef flow/top_setup_eco.tcl flow/top_hold_check.tcl $(route_check) $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call run_stage,top_setup_eco,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_5_hold_shift.rcx.spef ECO_IN=5_5_hold_shift ECO_OUT=5_6_setup_routed)
+	cat $(TOP)/top_setup_eco.figures >> $(FLOW_BUILD)/runs.txt
+	cat $(TOP)/top_setup_eco.figures
+	grep "hold buffers taken out" $(TOP)/top_setup_eco.log
+	$(call top_rcx,$(TOP)/5_6_setup_routed)
+	$(call run_stage,top_hold_check,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_6_setup_routed.rcx.spef CHECK_IN=5_6_setup_routed,top_hold_check_func)
+	$(call run_stage,top_hold_check,$(TOP),$(TOP_BACKEND_ENV) SDC_MODE=shift RCX_SPEF=$(TOP)/5_6_setup_routed.rcx.spef CHECK_IN=5_6_setup_routed,top_hold_check_shift)
+	grep -h "hold of" $(TOP)/top_hold_check_func.log $(TOP)/top_hold_check_shift.log
+	cp $(TOP)/5_6_setup_routed.odb $@
+
 # routed database, netlist and DEF, and the GDS merged with the kit's cells
 # and the slice's own GDS by KLayout
 gds-top: $(TOP)/final.gds
-$(TOP)/final.def: $(TOP)/5_5_hold_shift.odb flow/top_finish.tcl
+$(TOP)/final.def: $(TOP)/5_6_setup.odb flow/top_finish.tcl
 	$(call run_stage,top_finish,$(TOP),$(TOP_BACKEND_ENV))
 	$(call record_run,top_finish,$(TOP))
 	cat $(TOP)/top_finish.figures

@@ -2,7 +2,7 @@
 source flow/load.tcl
 set results $::env(RESULTS)
 set_thread_count 4
-read_db $results/5_5_hold_shift.odb
+read_db $results/5_6_setup.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
