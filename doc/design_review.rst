@@ -66,13 +66,13 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles.
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - latency passed (11 cycles); with a repeater at most 110 um apart on every spine bus and merge, the buses into the far column miss by up to 40 ps at SS and the top's worst path by 52 ps in sign-off (spine-9, ``runs/signoff_second.rst``); flat timing misses by 128 ps; open
+     - latency passed (11 cycles); with a repeater at most 110 um apart on every spine bus and merge, every path between the top and the slices meets setup and hold in sign-off, and the top's one miss is the request input ``wreq_addr[41]`` into the ingress head by 7.9 ps (spine-19, ``runs/signoff_third.rst``); flat timing misses by 110 ps at the ports; open
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
      - 0.5% in the slice and 2.5% in the top, fed at source points on the M9 straps under 16 um pads.
      - Sign-off ir check at both levels, and the sum of the two (``make check-ir-sum``)
-     - passed: slice 0.334% and 0.414% (route-3), top 1.96% and 2.16% with the slices' power (spine-9), sum 2.29% and 2.57% (``runs/signoff_second.rst``)
+     - passed: slice 0.334% and 0.414% (route-3), top 1.96% and 2.16% with the slices' power (spine-19), sum 2.29% and 2.57% (``runs/signoff_third.rst``)
    * - 11
      - Host 3 caches line A, the links go idle, BIST erases the filter, and the next peer write to A commits with no BISnp. A write sent during the run on credits already held loses its beats at the collars and commits march data. A core reset during the start's handshake launches the run after the reset, while credits are being returned.
      - serious

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below was made from the commit named in its record. Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func``, with ideal clocks before the clock tree, 5% OCV and 10% on the SRAMs' typical-only views, and rests on those typical SRAM views, so it is an estimate. Overflow and DRC counts need routing, which only the slice has reached.
+Each run below was made from the commit named in its record. Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func``, with ideal clocks before the clock tree, 5% OCV and 10% on the SRAMs' typical-only views, and rests on those typical SRAM views, so it is an estimate. Overflow and DRC counts need routing.
 
 .. list-table::
    :header-rows: 1
@@ -146,5 +146,25 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 0 (router); 9,382 M4.W.3 on the SRAM bars in sign-off (``signoff_second.rst``)
      - 6,903
      - 40,517
+   * - spine-15
+     - top, trunk repeaters at most 110 um apart, the scan head latches on a buffer of their own ahead of the registers' mean, LVT port buffers, no hold buffers between a port and its port buffer (commit e3bcc77), route-3's slice
+     - GDS
+     - -0.020 (sign-off, SS)
+     - -0.144
+     - +0.009 (sign-off)
+     - 1 edge after repair
+     - 0 (router); 9,117 M4.W.3 on the SRAM bars in sign-off (``signoff_third.rst``)
+     - 6,761
+     - 38,719
+   * - spine-19
+     - top, spine-15 with the routed setup ECO that takes out hold buffers on failing paths (commit 3acd063), route-3's slice
+     - GDS
+     - -0.008 (sign-off, SS)
+     - -0.008
+     - +0.001 (sign-off)
+     - 1 edge after repair
+     - 0 (router); 9,117 M4.W.3 on the SRAM bars in sign-off (``signoff_third.rst``)
+     - 6,760
+     - 38,711
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-9: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire and hold on sign-off's extraction), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-3 and spine-9 (``make pictures``).
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-19: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire, hold on sign-off's extraction, the clock trunk, the scan head latches, the port paths and the setup ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``signoff_third.rst`` (the third, of route-3, spine-15 and spine-19), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-3 and spine-19 (``make pictures``).

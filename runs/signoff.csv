@@ -30,16 +30,16 @@ bisf_top,bench_seq_write_gbps,32
 bisf_top,bench_snoop_round_trip_cycles,249
 bisf_top,bench_snoop_write_gbps,32
 bisf_top,bench_stride4k_write_gbps,32
-bisf_top,cell_area_um2,6902.52
+bisf_top,cell_area_um2,6759.78
 bisf_top,core_area_um2,297677
 bisf_top,die_area_um2,298715
 bisf_top,excepted_endpoints,542
 bisf_top,exceptions,16
-bisf_top,hold_slack_ns,0.01329
+bisf_top,hold_slack_ns,0.001088
 bisf_top,max_delays_ns,1
 bisf_top,period_ns,1
-bisf_top,power_mw,527.959
-bisf_top,setup_slack_ns,-0.051913
+bisf_top,power_mw,527.189
+bisf_top,setup_slack_ns,-0.007917
 bisf_top,synth_cells,10676
 bisf_top,timed_endpoints,42348
-bisf_top,wire_length_um,1.71614e+06
+bisf_top,wire_length_um,1.66207e+06

@@ -194,3 +194,98 @@ Why the long wires were slow. The spine chains of spine-3 took 165 to 190 ps a c
 Why hold cost setup. On spine-6 the capture registers of the merges carried four or five hold buffers each (150 to 190 ps at SS) and the roots of the spine buses up to four, though OpenROAD's SPEF gives those paths 140 to 340 ps of hold slack at FF. They came from the hold repairs at the tree (2,275 buffers on the placement estimate), in the shift-mode stage, and in the ECO, whose own extraction puts the slices' trunks about 60 ps early, so that hold into the top's registers looks short and hold into the slices long. Spine-7 repaired hold only after routing, on OpenROAD's SPEF (``flow/top_hold.tcl``), and had hold met in ``func`` at both corners; but the shift-mode stage still ran on the estimate, and shift hold failed on OpenROAD's SPEF (``rst_n`` to the core synchronizer's reset pin -108 ps at SS, the ring acknowledge synchronizer -24 ps at FF). Spine-8 moved shift hold to OpenROAD's SPEF as well and left out the estimate's stage; the func stage then met 4,181 endpoints short by up to 125 ps (the scan head latches' inputs, the inputs from the ports and the bus into the near column) and put in 7,950 hold buffers, after which the buses into the far column missed by up to 63 ps where spine-7 had met them. Spine-9 keeps the estimate's shift stage ahead of the two stages on OpenROAD's SPEF: hold is met in ``func`` and in ``shift`` at SS and FF on OpenROAD's SPEF.
 
 The drop. Sign-off's solver draws a slice's current from one point in the middle of each of its 27 supply straps, and the strap then carries it on M6 to the nearest via into the top's M7: 2.3 mA over 4.7 um of a 0.288 um strap gave about 15 of the 22.8 mV of VSS drop on trial 1's layout. Spine-4 onward put an M7 strap of each rail over each slice's middle line (VSS over it, VDD 0.67 um beside it, ``flow/top_pdn.tcl``), which read VDD 2.34% and VSS 3.10% on spine-5 (``signoff run --only power,ir``). The rest of the VSS drop then lay on M8, where the current of a slice's middle ran up to 20 um to the nearest VSS strap on M9 (the pads of the two rails alternate every 25 um). M8 at a 6 um pitch (2 um wide, 1 um apart, the deck's wide-metal spacing) read VDD 1.96% and VSS 2.16% on spine-8, whose grid spine-9 shares, against the top's 2.5%.
+
+Spine-10 to spine-18: the clock trunk, the scan head latches and the port paths
+-------------------------------------------------------------------------------
+
+Spine-10 is spine-9's flow with one change: the trunk's repeaters are spaced over the whole way from the clock pin, up the west band and along the spine, so that the ``ring_clk`` trunk, whose pin lies at y = 7.8 um, no longer runs 350 um to its first repeater. It was rebuilt from the committed files on slice route-3 (the slice flow rebuilt to the same layout). ``signoff run --only clocks,electrical,slack`` on spine-10 (39 minutes on 8 threads): electrical passes (the trunk's slew is mended); setup misses by 135 ps at SS in ``func`` and ``bist`` (55 of 13,609 endpoints, 1.62 ns in all), output setup by 17 ps (27 of 506 outputs); hold is met (+8.6 ps); port skew fails at 86.8 ps, the scan head latches at 830 ps against the registers' mean of 743.
+
+Reading its paths showed three causes.
+
+- The clock trunk. With 220 um between repeaters the routed trunk took about 100 ps of wire a stretch with 0.31 ns of slew, and reached the slices' clock pins 622 ps after the clock port at SS on OpenROAD's SPEF (late derate). The ECO stage then put 15 more delay buffers ahead of the top's register tree to meet the slices (29 in all), and the top's registers were clocked 740 ps after the port. Every port path counts from a reference register's late arrival to a capture register's early one, so the 5% derates took about 100 ps of each port path's budget, and the hold repairs, which must cover the same spread, put 7 or 8 buffers (up to 280 ps at SS) on ``rst_n`` and the ``scan_in`` inputs.
+- The scan head latches. They open on the falling edge, which sign-off's port skew check takes for a latch; in spine-10's tree the falling edges arrived 69 ps after the rising ones, and the latches hung on a branch of their own at the west edge. Their late closing edge also asked for hold buffers on ``scan_in``, which in ``func`` pushed the latches' output into the first flops' scan inputs 97 ps late.
+- The port buffers. BUFx4 in RVT took 58 ps at SS on a request input's 11 fF, and hold buffers between a port and its buffer delayed every load, the address hash into the ingress head as much as the short path they were meant for.
+
+The later runs, each from the placement of spine-10 with the flow of the row, read at SS in ``func`` with OpenROAD's SPEF of the final DEF in the flow's timer (worst slack, total, failing endpoints, and the worst of each kind of path; not sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst, total (endpoints)
+     - Inputs
+     - Outputs and ``scan_out``
+     - Top and slices
+     - Scan head latches
+   * - spine-10
+     - repeaters over the port's leg (above)
+     - -138 ps, 4.27 ns (163)
+     - -138 ps (``rst_n`` behind 8 hold buffers)
+     - -46 ps; ``scan_out`` -71 ps
+     - -35 ps
+     - -100 ps
+   * - spine-11
+     - trunk repeaters at most 110 um apart, in the split's legs too; BUFx6f in LVT at the ports
+     - -78 ps, 1.42 ns (51)
+     - -69 ps
+     - -10 ps; -28 ps
+     - -49 ps
+     - -78 ps
+   * - spine-12
+     - the latches on the nearest leaf that leads the registers' mean by 30 ps
+     - same layout as spine-11: no leaf near them leads the mean
+     -
+     -
+     -
+     -
+   * - spine-13
+     - no hold buffers between an input port and its port buffer
+     - stopped: ``test_mode``'s port wire was held too, and its trunk could not be joined
+     -
+     -
+     -
+     -
+   * - spine-14
+     - the rule of spine-13 without the trunk ports; the latches on a buffer of their own, fed from the tree net that brings them 30 ps ahead of the mean (22.6 ps reached)
+     - -122 ps, 3.66 ns (117)
+     - -122 ps
+     - -29 ps; -55 ps
+     - -76 ps
+     - met
+   * - spine-15
+     - the latches 45 ps ahead of the mean (37.5 ps reached)
+     - -35 ps, 0.39 ns (18)
+     - -35 ps
+     - met; -22 ps
+     - met
+     - met
+   * - spine-16
+     - spine-15 without the rule of spine-13
+     - -56 ps, 0.42 ns (27)
+     - -56 ps
+     - -3 ps; -17 ps
+     - met
+     - met
+   * - spine-17
+     - spine-16 with the row merges' OR gates in LVT
+     - -81 ps, 1.74 ns (40)
+     - -81 ps
+     - -41 ps; -34 ps
+     - -10 ps
+     - met
+   * - spine-18
+     - spine-15 with the row merges' OR gates in LVT
+     - -81 ps, 0.98 ns (37)
+     - -81 ps
+     - met; -20 ps
+     - -30 ps
+     - met
+
+With the shorter stretches the trunk reached the slices' pins 509 ps after the clock port (spine-11, late derate), the ECO stage put 8 or 9 delay buffers ahead of the top's tree rather than 15, and the top's registers were clocked about 660 ps after the port. On spine-15 the latches' falling edge lies 6.5 ps after the registers' mean at SS and 4.6 ps before it at FF, and hold is met in ``func`` and ``shift`` at SS and FF (+14.1 ps) in the same reading.
+
+From one run to the next the worst paths moved by up to 45 ps on paths that the change did not touch: the row merges' OR gates in LVT, each 20 ps faster on its own, came out 45 ps worse than spine-15 on the request inputs in spine-18. Such a spread follows from new placements, trees and repairs around any change, so spine-15's figures hold for its layout alone, and each change was judged over several paths rather than on the worst one. Spine-15 is the layout kept: its flow is committed and rebuilds it exactly (the same final DEF, byte for byte, in the build folder and in the trial folder). What is left: the request inputs through the address hash into the ingress head (15 endpoints, -35 ps), where the hash takes a full adder and three XOR stages after the port buffer and hold buffers for the short paths still sit on the shared part of the hash on some bits, and slice 7's scan outputs to their ports (3 endpoints, -22 ps).
+
+Spine-15's full sign-off (``runs/signoff_third.rst``) missed setup on one input only: ``wreq_addr[9]`` into the ingress head and the tracker's slice fields, -20.2 ps over 13 endpoints, where the flow's reading gave -35.3 ps; hold, clocks and electrical passed. On that path two hold buffers (59 ps at SS) sat behind the hash's last XOR and behind the select mux, serving short paths from other address bits and ``wreq_beat`` that kept 28 ps of hold at FF. Spine-19 adds a scripted ECO on the routed database after the hold stages (``flow/top_setup_eco.tcl``): for each endpoint that misses setup at SS it walks the worst path, and takes out a hold buffer on it where every path through the buffer keeps 5 ps of hold at SS and FF without it, one buffer at a time; the database is then routed again and hold is checked in ``func`` and ``shift`` on OpenROAD's SPEF of the result (``flow/top_hold_check.tcl``, which stops the flow on a miss; on a copy with a needed hold buffer taken out it stopped at -10.1 ps). On spine-15 it took out 8 of the 27 hold buffers that it found on failing paths. In the flow's reading the worst setup went from -35.3 ps to -23.4 ps and the total from 0.391 ns to 0.086 ns (17 endpoints, 8 of them the scan head latches at 0, which borrow); hold is +6.3 ps in both modes. A second round found nothing more to take out. The worst path left, ``wreq_addr[41]`` into ``head_q[7]``, holds no hold buffer: a full adder, two XORs, the select mux (59 ps of slew into the head's eight decoders) and an RVT NOR gate.
+
+Spine-19's full sign-off (``runs/signoff_third.rst``) missed setup at one endpoint, ``wreq_addr[41]`` into ``head_q[7]``, by 7.9 ps, and met hold (+1.1 ps, ``scan_in[6]`` into its head latch at FF); every other timing check passed.
