@@ -44,3 +44,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 185.814 x 143.100 um (1.298:1), the synthesized cells
+# and the 11 SRAMs at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26600

@@ -150,3 +150,9 @@ max = 20000
 [[goal]]
 figure = "bench_bist_macros_passed"
 min = 88
+
+# outline at RTL freeze: 815.292 x 366.390 um, two rows of four slices with
+# 10 um channels, the west band and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 298800
