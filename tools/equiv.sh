@@ -1,14 +1,16 @@
 #!/bin/bash
-# proves a level's placed netlist equal to its RTL:
+# proves a level's placed or routed netlist equal to its RTL:
 #   tools/equiv.sh LEVEL NETLIST SYNTH_FOLDER SOURCES...
 # eqcheck refuses links and inputs in its working folder, so the job runs in
-# the real build folder with its inputs one folder below
+# the real build folder with its inputs one folder below. EQUIV_WORK names
+# another work folder than equiv/ beside the netlist, EQUIV_SLICE_LIB the
+# slice's view for the top, and EQUIV_THREADS the threads of each job
 set -e -u -o pipefail
 level="$1"
 netlist="$2"
 synth="$3"
 shift 3
-work="$(realpath -m "$(dirname "$netlist")/equiv")"
+work="$(realpath -m "${EQUIV_WORK:-$(dirname "$netlist")/equiv}")"
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$(realpath "$synth/stages")" "$work/in/stages"
@@ -28,7 +30,7 @@ case "$level" in
         done
         ;;
     bisf_top)
-        libs+=("$(realpath "$(dirname "$netlist")/../bisf_slice/views/bisf_slice_slow.lib")")
+        libs+=("$(realpath "${EQUIV_SLICE_LIB:-$(dirname "$netlist")/../bisf_slice/views/bisf_slice_slow.lib}")")
         boxes=(--blackbox bisf_slice)
         ;;
 esac
@@ -47,9 +49,9 @@ gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 drop_scan_out() {
-    python3 - "$level" "$1" "$2" <<'PY'
+    python3 - "$level" "$1" "$2" "${3:-}" <<'PY'
 import re, sys
-level, source, copy = sys.argv[1:]
+level, source, copy, tie = sys.argv[1:]
 text = open(source).read()
 head = re.search(r"(module\s+" + level + r"\s*\()(.*?)(\)\s*;)", text, re.S)
 if not head:
@@ -62,11 +64,18 @@ text = text[:head.start()] + head.group(1) + kept + head.group(3) + text[head.en
 text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
 if count != 1:
     sys.exit(f"{source}: no declaration of scan_out")
+# at the top the chains enter each slice at its scan_in pins, which the
+# stitching rewires, so the copies for the second job hold those pins low
+if level == "bisf_top" and tie:
+    text, count = re.subn(r"\.scan_in\(\s*\{[^}]*\}\s*\)", ".scan_in(8'b00000000)", text)
+    if count != 8:
+        sys.exit(f"{source}: {count} slices with scan_in, expected 8")
 open(copy, "w").write(text)
 PY
 }
 drop_scan_out "$synth/../synth.v" "$work/in/synth.v"
-drop_scan_out "$netlist" "$work/in/net.v"
+drop_scan_out "$synth/../synth.v" "$work/in/synth_tied.v" tie
+drop_scan_out "$netlist" "$work/in/net.v" tie
 
 # the reference writes x where the RTL leaves a value open (reads past the end
 # of the 40-entry tracker arrays by a 6-bit index, unique cases without a
@@ -98,8 +107,8 @@ $claim
 clock: [clk, ring_clk]
 control_rule: off
 constants: {scan_en: 0}
-ignored_cells: [TAPCELL_ASAP7_75t_R]
-threads: 4
+ignored_cells: [TAPCELL_ASAP7_75t_R, FILLER_ASAP7_75t_R, FILLERxp5_ASAP7_75t_R, FILLER_ASAP7_75t_L, FILLERxp5_ASAP7_75t_L]
+threads: ${EQUIV_THREADS:-4}
 budget_wall_s: 180
 report_json: $job.json
 log_file: $job.log
@@ -109,7 +118,7 @@ write_job synth "'in/ref.v', 'in/ref.v.boxes'" "'in/synth.v', 'in/ref.v.boxes'" 
 golden_x: $golden_x
 coarse_cells: true
 hints: ['in/stages']"
-write_job placed "'in/synth.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'" "$from_reset"
+write_job placed "'in/synth_tied.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'" "$from_reset"
 
 cd "$work"
 for job in synth placed; do
