@@ -33,6 +33,7 @@ include scripts/gate_bist.mk
 include scripts/physical.mk
 include scripts/flat_timing.mk
 include scripts/scan_shift.mk
+include scripts/views.mk
 
 # continuous integration steps, run by .ci/run
 ci-signoff:
@@ -48,7 +49,7 @@ SIGNOFF_FINAL = SCAN_NETLIST=$(BUILD)/flow/bisf_slice/final.v CELLS_SLICE_DEF=$(
   RESET_X_TOP_NETLIST=$(BUILD)/flow/bisf_top/final.v IR_SLICE_REPORT=$(BUILD)/signoff/bisf_slice/report.json \
   IR_TOP_REPORT=$(BUILD)/signoff/bisf_top/report.json
 SIGNOFF_OWN_CHECKS = scan-shift-slice scan-shift-unit reset-x reset-x-netlist check-floorplan-slice check-cells-slice check-cells-top \
-  check-physical check-sram-bars flat-timing gate-bist
+  check-physical check-sram-bars flat-timing gate-bist check-views equiv-views
 signoff: views
 	@failed=""; \
 	for step in signoff-slice signoff-top $(SIGNOFF_OWN_CHECKS); do \

@@ -91,18 +91,34 @@ scan-shift-slice: $(SLICE)/3_place.def scripts/scan_shift.sv
 
 # abstract and timing views of the slice, one session for each corner: from
 # the placement with ideal clocks for the top's synthesis and placement, and
-# from the routed slice for the top's clock tree, routing and sign-off
+# from the routed slice for the top's clock tree, routing and sign-off and for
+# the hand-off. the slow session writes the abstract and runs last, so that
+# the abstract stands only beside a whole set
 define slice_views
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=slow,views_$(1)_slow)
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=fast,views_$(1)_fast)
-	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=typical,views_$(1)_typical)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) $(3) VIEW_CORNER=fast,views_$(1)_fast)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) $(3) VIEW_CORNER=typical,views_$(1)_typical)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(2) $(3) VIEW_CORNER=slow,views_$(1)_slow)
 endef
 views-slice-placed: $(SLICE)/placed_views/bisf_slice.lef
 $(SLICE)/placed_views/bisf_slice.lef: $(SLICE)/3_place.def flow/views.tcl
 	$(call slice_views,placed,$(SLICE)/placed_views)
+
+# the routed slice's parasitics from the extraction that sign-off runs, which
+# the kit's one set of rules makes the same at every corner
+SLICE_MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+$(SLICE)/final.rcx.spef: $(SLICE)/final.def flow/extract_rcx.tcl
+	DEF=$(SLICE)/final.def BLOCK_LEFS="$(SLICE_MACRO_LEFS)" SPEF=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit flow/extract_rcx.tcl > $(SLICE)/final.rcx.log 2>&1 || (tail -20 $(SLICE)/final.rcx.log; exit 1)
+
+# routed views with the netlist, the parasitics and the constraints of each mode
 views-slice: $(SLICE)/views/bisf_slice.lef
-$(SLICE)/views/bisf_slice.lef: $(SLICE)/final.def flow/views.tcl
-	$(call slice_views,routed,$(SLICE)/views)
+$(SLICE)/views/bisf_slice.lef: $(SLICE)/final.def $(SLICE)/final.rcx.spef flow/views.tcl
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=routed VIEW_DIR=$(SLICE)/views VIEW_SPEF=$(SLICE)/final.rcx.spef VIEW_MODE=func,views_func)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=routed VIEW_DIR=$(SLICE)/views VIEW_SPEF=$(SLICE)/final.rcx.spef VIEW_MODE=shift,views_shift)
+	$(call run_stage,views,$(SLICE),$(SLICE_ENV) VIEW_STAGE=routed VIEW_DIR=$(SLICE)/views VIEW_SPEF=$(SLICE)/final.rcx.spef VIEW_MODE=bist,views_bist)
+	cp $(SLICE)/final.v $(SLICE)/views/bisf_slice.v
+	cp $(SLICE)/final.rcx.spef $(SLICE)/views/bisf_slice.spef
+	$(call slice_views,routed,$(SLICE)/views,VIEW_SPEF=$(SLICE)/final.rcx.spef)
 
 equiv-slice: $(SLICE)/3_place.def
 	$(call equivalence,bisf_slice,$(SLICE)/3_place.v,$(SLICE)/synth,$(SLICE_FILES))

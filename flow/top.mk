@@ -93,21 +93,36 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/top_gds.py
 
 .PHONY: cts-top route-top eco-top hold-top gds-top
 
-# hand-off views of the unit: GDS, abstract, Liberty of each corner from a
-# session of its own, netlist, parasitics and the constraints of each mode,
-# with the slice's views beside them
+# hand-off views of both levels: GDS, abstract, Liberty of each corner from a
+# session of its own, routed netlist, parasitics of each corner and the
+# constraints of each mode. the parasitics come from the extraction that
+# sign-off runs, whose one set of rules serves every corner. the slow session
+# writes the abstract and runs last, so that the abstract stands only beside a
+# whole set
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift bist
 views: $(HANDOFF)/bisf_top.lef
-$(HANDOFF)/bisf_top.lef: $(TOP)/final.gds flow/top_views.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=slow,top_views_slow)
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=fast,top_views_fast)
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_CORNER=typical,top_views_typical)
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=func,top_views_func)
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=shift,top_views_shift)
-	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_MODE=bist,top_views_bist)
+$(TOP)/final.rcx.spef: $(TOP)/final.def flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call top_rcx,$(TOP)/final)
+$(HANDOFF)/bisf_top.lef: $(TOP)/final.gds $(TOP)/final.rcx.spef flow/top_views.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef $(SLICE)/final.gds
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_CORNER=fast,top_views_fast)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_CORNER=typical,top_views_typical)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_MODE=func,top_views_func)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_MODE=shift,top_views_shift)
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_MODE=bist,top_views_bist)
 	cp $(TOP)/final.gds $(HANDOFF)/bisf_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/bisf_top.v
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP)/final.rcx.spef $(HANDOFF)/bisf_top_$$corner.spef || exit 1; done
 	mkdir -p $(HANDOFF)/bisf_slice
-	cp $(TOP_SLICE_VIEWS)/* $(SLICE)/final.gds $(HANDOFF)/bisf_slice/
+	cp $(SLICE)/final.gds $(HANDOFF)/bisf_slice/bisf_slice.gds
+	cp $(TOP_SLICE_VIEWS)/bisf_slice.lef $(TOP_SLICE_VIEWS)/bisf_slice.v $(HANDOFF)/bisf_slice/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_SLICE_VIEWS)/bisf_slice_$$corner.lib $(HANDOFF)/bisf_slice/ && \
+	  cp $(TOP_SLICE_VIEWS)/bisf_slice.spef $(HANDOFF)/bisf_slice/bisf_slice_$$corner.spef || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do cp $(TOP_SLICE_VIEWS)/bisf_slice_$$mode.sdc $(HANDOFF)/bisf_slice/ || exit 1; done
+	$(call run_stage,top_views,$(TOP),$(TOP_BACKEND_ENV) VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(TOP)/final.rcx.spef VIEW_CORNER=slow,top_views_slow)
 	ls $(HANDOFF) $(HANDOFF)/bisf_slice
 
 .PHONY: views
