@@ -91,18 +91,25 @@ set spine_excluded_pins {clk ring_clk test_mode scan_in*}
 set spine_split_pins {scan_en}
 
 # clock tree
-# the trunk's buffers stand at most 110 um apart along the spine and in each
-# leg of its split over the columns: at 220 um, spine-10's routed trunk took
-# 100 ps of wire a stretch, reached slice pins 440 to 450 ps after the clock
-# port at SS with 0.31 ns of slew, and the top's registers had to wait 29
-# delay buffers for the slices
+# the trunk's buffers stand at most 150 um apart along the spine and in each
+# leg of its split over the columns. at the slow corner a BUFx16f stage over
+# 143 um of M6 took 57 ps, most of it the buffer's own; a split buffer that
+# drove both 196 um legs took 80 ps and slowed the next stage to 133 ps
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+# the tree builder otherwise spends skew on timing: spine-20's tree left the
+# read ingress 35 ps ahead of the write ingress entries at the fast corner
+set cts_max_skew 20
 set trunk_clocks {clk ring_clk}
 set trunk_ports {test_mode}
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_span 110.0
-set trunk_layers M4:M7
+set trunk_span 150.0
+# the top's register trees hang from the output of this trunk buffer, with a
+# return leg to their roots, so that the levels share the trunk's first
+# stages and trunk stages, not delay buffers, make up most of the balance:
+# delay buffers scale with the corner and the trunk much less (each BUFx4f
+# took 16 ps at SS and 9 at FF on the routed top)
+set register_tree_tap repeater_2
 # the delay chain's falling edges lag its rising ones by about 1 ps a stage
 # with BUFx4f (3.4 with BUFx4), which the scan head latches, open on the low
 # phase, see against the rising edge of the port registers
@@ -115,6 +122,11 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 # also shortens the hold that scan_in needs in shift
 set scan_head_clock_lead 45.0
 set clock_balance_tolerance 12.0
+# the tree leaves the top's registers this much ahead of the slices' (ps at
+# the slow corner): the routed trees came out slower than their estimate,
+# the top's more than the trunks, and the routed database's balance can add
+# delay but not take it out
+set clock_balance_reserve 20.0
 set clock_delay_limit 24
 set cts_hold_margin 10
 set cts_slew_margin 60
@@ -126,7 +138,7 @@ set port_buffer_master BUFx6f_ASAP7_75t_L
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set route_layer_adjustments {}
 set route_repair_rounds 2
 set routed_hold_margin 5

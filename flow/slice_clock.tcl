@@ -68,12 +68,12 @@ proc slice_clock_arrivals {clock} {
   return $found
 }
 
-# the slices' registers after the top's at the slow corner, in ps
-proc clock_balance {clock} {
-  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]]
+# the slices' registers after the top's at one corner, in ps
+proc clock_balance {clock {corner slow}} {
+  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $corner]]
   set inside {}
   dict for {slice corners} [slice_clock_arrivals $clock] {
-    lappend inside [tcl::mathop::+ {*}[dict get $corners slow]]
+    lappend inside [tcl::mathop::+ {*}[dict get $corners $corner]]
   }
   expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - $top}
 }

@@ -8,7 +8,8 @@ set_thread_count 4
 read_db $results/3_scan.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# the trunks and the upper tree run on M6 and M7
+set_wire_rc -clock -layer M6
 set_wire_rc -signal -layer $estimate_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -92,7 +93,7 @@ foreach inst $head_latches {
   [$inst findITerm CLK] disconnect
 }
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 source flow/supplies.tcl
 set register_roots {}
 foreach clock $trunk_clocks {
@@ -197,14 +198,42 @@ foreach clock [concat $trunk_clocks $trunk_ports] {
   }
   split_trunk $clock $net $column_list 1 $middle
 }
+
+# the top's register trees hang from a trunk buffer near the port, so that
+# launch and capture share the trunk up to it. a return leg with repeaters
+# at the trunk's spacing takes the clock back to the trees' roots, and its
+# stages scale with the corner as the trunk's own do
+set trunk_is_clock 1
+foreach clock $trunk_clocks {
+  set tap [$block findInst ${clock}_trunk_$register_tree_tap]
+  set net [[$tap findITerm Y] getNet]
+  lassign [$tap getLocation] tap_x tap_y
+  set tap_x [um $tap_x]
+  set tap_y [um $tap_y]
+  set roots [lmap pin [dict get $register_roots $clock] {[$block findInst [file dirname $pin]] findITerm [file tail $pin]}]
+  lassign [[[lindex $roots 0] getInst] getLocation] root_x root_y
+  set root_x [um $root_x]
+  set root_y [um $root_y]
+  set across [expr {abs($root_x - $tap_x)}]
+  set length [expr {$across + abs($root_y - $tap_y)}]
+  set legs [expr {max(1, int(ceil($length / $trunk_span)))}]
+  for {set k 1} {$k < $legs} {incr k} {
+    set distance [expr {$k * $length / $legs}]
+    if {$distance < $across} {
+      set location [list [expr {$tap_x + ($root_x > $tap_x ? $distance : -$distance)}] $tap_y]
+    } else {
+      set location [list $root_x [expr {$tap_y + ($root_y > $tap_y ? 1 : -1) * ($distance - $across)}]]
+    }
+    set net [add_trunk_buffer ${clock}_trunk_return_$k $net {*}$location]
+  }
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set register_taps $clock [$net getName]
+}
 source flow/supplies.tcl
 
-# the trunks' wires are drawn at twice the width and spacing, which halves
-# their resistance and keeps neighbours off them
-create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
-}
 detailed_placement
 
 # balance at the slow corner: the mean arrival at the top's registers against
@@ -215,14 +244,19 @@ estimate_parasitics -placement
 set delay_cells {}
 foreach clock $trunk_clocks {
   set gap [clock_balance $clock]
-  set early [expr {$gap > 0 ? "registers" : "trunk"}]
+  set early [expr {$gap > $clock_balance_reserve ? "registers" : "trunk"}]
   puts [format "%s: slice registers after the top's by %.1f ps before balancing" $clock $gap]
+  set root_net [[[$block findInst ${clock}_trunk_$register_tree_tap] findITerm Y] getNet]
+  set trunk_heads [lmap iterm [$root_net getITerms] {
+    set name [[$iterm getInst] getName]
+    expr {[$iterm isInputSignal] && [string match ${clock}_trunk_* $name] && ![string match ${clock}_trunk_return_* $name] ? "$name/A" : [continue]}
+  }]
   set added 0
-  while {abs($gap) > $clock_balance_tolerance && ($gap > 0) == ($early eq "registers") && $added < $clock_delay_limit} {
+  while {abs($gap - $clock_balance_reserve) > $clock_balance_tolerance && ($gap > $clock_balance_reserve) == ($early eq "registers") && $added < $clock_delay_limit} {
     if {$early eq "registers"} {
       set loads [get_pins [dict get $register_roots $clock]]
     } else {
-      set loads [get_pins ${clock}_trunk_root/A]
+      set loads [get_pins $trunk_heads]
     }
     set cell [insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer \
       -buffer_name ${clock}_delay -net_name ${clock}_delay_net]
@@ -230,13 +264,15 @@ foreach clock $trunk_clocks {
     lappend delay_cells $name
     if {$early eq "registers"} {
       dict set register_roots $clock [list $name/A]
+    } else {
+      set trunk_heads [list $name/A]
     }
     incr added
     estimate_parasitics -placement
     set gap [clock_balance $clock]
     puts [format "%s: %.1f ps after %d delay buffers" $clock $gap $added]
   }
-  if {abs($gap) > 2 * $clock_balance_tolerance} {
+  if {abs($gap - $clock_balance_reserve) > 2 * $clock_balance_tolerance} {
     error "the top's registers and the slices' on $clock stay [format %.1f $gap] ps apart"
   }
 }

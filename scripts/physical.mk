@@ -58,14 +58,15 @@ check-channels-cases:
 	done; \
 	echo "PASS check-channels-cases: the wide and the filled channel were refused"
 
-# clock skew at each level and between them, on the final databases. the
-# plan sets no skew limit, so each level is held to the setup uncertainty of
-# 30 ps, and the slices against the top to the 140 ps of a port path that the
-# slice port budgets leave for clock offset and OCV
+# clock skew at each level and between them, on the final databases with
+# the parasitics that sign-off extracted from them. the plan sets no skew
+# limit, so each level is held to the setup uncertainty of 30 ps, and the
+# slices against the top to the 140 ps of a port path that the slice port
+# budgets leave for clock offset and OCV
 CLOCK_SLICE_DB ?= $(BUILD)/flow/bisf_slice/6_final.odb
-CLOCK_SLICE_SPEF ?= $(BUILD)/flow/bisf_slice/views/bisf_slice.spef
+CLOCK_SLICE_SPEF ?= $(BUILD)/signoff/bisf_slice/parasitics/SS.spef
 CLOCK_TOP_DB ?= $(BUILD)/flow/bisf_top/6_final.odb
-CLOCK_TOP_SPEF ?= $(BUILD)/flow/bisf_top/final.spef
+CLOCK_TOP_SPEF ?= $(BUILD)/signoff/bisf_top/parasitics/SS.spef
 CLOCK_SLICE_VIEWS ?= $(BUILD)/flow/bisf_slice/views
 CLOCK_SKEW_LIMIT ?= 30
 CLOCK_PORT_SHARE ?= 140
