@@ -57,6 +57,14 @@ module bisf_top (
   logic               slice_ring_rst_n;
   logic [1:0]         epoch;
 
+  logic               wreq_valid_q;
+  logic               wreq_beat_q;
+  logic [45:0]        wreq_addr_q;
+  logic [11:0]        wreq_rqid_q;
+  logic [15:0]        wreq_tag_q;
+  logic [31:0]        wreq_mask_q;
+  logic [255:0]       wreq_data_q;
+
   logic [7:0]         slice_req_valid;
   logic [359:0]       slice_req_bus;
   logic               slice_req_beat;
@@ -160,6 +168,24 @@ module bisf_top (
     .epoch      (epoch)
   );
 
+  // write request port register, so that no logic follows the input budget
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wreq_valid_q <= 1'b0;
+    end else begin
+      wreq_valid_q <= wreq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wreq_beat_q <= wreq_beat;
+    wreq_addr_q <= wreq_addr;
+    wreq_rqid_q <= wreq_rqid;
+    wreq_tag_q  <= wreq_tag;
+    wreq_mask_q <= wreq_mask;
+    wreq_data_q <= wreq_data;
+  end
+
   // write request ingress
   bisf_top_ingress #(
     .DEPTH         (8),
@@ -169,10 +195,10 @@ module bisf_top (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .in_valid     (wreq_valid),
-    .in_head      (!wreq_beat),
-    .in_addr      (wreq_addr),
-    .in_data      ({wreq_beat, wreq_addr[45:3], wreq_rqid, wreq_tag, wreq_mask, wreq_data}),
+    .in_valid     (wreq_valid_q),
+    .in_head      (!wreq_beat_q),
+    .in_addr      (wreq_addr_q),
+    .in_data      ({wreq_beat_q, wreq_addr_q[45:3], wreq_rqid_q, wreq_tag_q, wreq_mask_q, wreq_data_q}),
     .in_credit    (write_credit),
     .slice_credit (slice_req_credit),
     .out_valid    (slice_req_valid),

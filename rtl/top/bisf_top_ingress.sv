@@ -162,6 +162,8 @@ module bisf_top_ingress #(
     end
   end
 
+  // a beat in the port register ahead of in_ was sent on one of the DEPTH
+  // credits, so head, store and that register never hold more than DEPTH
   bisf_top_credit_return #(
     .INITIAL (DEPTH)
   ) u_credit (
@@ -170,5 +172,13 @@ module bisf_top_ingress #(
     .freed  (pop),
     .credit (in_credit)
   );
+
+  // a beat that misses the bypass finds a free store entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(keep_input && stored_q == COUNT_BITS'(STORE) && !take_stored))
+        else $error("ingress store overrun");
+    end
+  end
 
 endmodule
