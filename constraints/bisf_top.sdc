@@ -70,6 +70,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
+# flat timing across both levels counts the budgets from the register that the top alone chose, because
+# there the slices' registers outnumber the top's and would set the reference
+if {[info exists ::env(PORT_REFERENCE_CLK)]} {
+  set core [list -clock clk -reference_pin [get_pins $::env(PORT_REFERENCE_CLK)]]
+  set ring [list -clock ring_clk -reference_pin [get_pins $::env(PORT_REFERENCE_RING_CLK)]]
+}
 if {$mode eq "shift"} {
   set budgets {write 4000 commit 4000 snoop 4000 response 4000 host_read 4000 completion 4000 ring 4000 control 4000}
 } else {
@@ -136,6 +142,14 @@ set_input_delay {*}$ring_reset -max [dict get $budgets control] [get_ports ring_
 set_input_delay {*}$ring_reset -min 0 [get_ports ring_rst_n]
 set_output_delay {*}$core -max [dict get $budgets control] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set scan_heads [get_cells -quiet scan_head_*]
+if {$mode ne "shift" && [llength $scan_heads]} {
+  # once the chains are stitched, scan_in reaches only the scan head latches and, through them, the SI pins
+  # of the chains' first flops, which pass no data while scan_en is held at 0: the equivalence check proves
+  # the routed netlist equal to the RTL, which has no scan, with scan_en at 0. the head latches pass on the
+  # port's late arrival, so outside shift their setup is left out and their hold kept
+  set_false_path -setup -from [get_ports scan_in*]
+}
 
 # asynchronous resets
 if {$mode ne "shift"} {

@@ -82,6 +82,10 @@ while {1} {
   lappend removed $name
 }
 puts "hold buffers taken out: [llength $removed] ([join $removed {, }])"
+
+# what still misses setup on sign-off's extraction is sized and buffered by
+# the repair; the flow's own extraction had left spine-22 43.7 ps short there
+repair_timing -setup
 source flow/supplies.tcl
 detailed_placement
 check_placement
