@@ -117,7 +117,7 @@ Commits
      - in
      - One pulse per beat entry freed by the memory port.
 
-The two beats of a commit leave in consecutive cycles, beat 0 first, and no other commit's beat comes between them. The unit starts a commit only with two credits in hand. A write is committed only after every host that may cache its line has answered a BISnpInv for it (see Transactions). When the memory port returns credits without delay, beat 0 of a write that misses the filter leaves on ``cmt_`` 11 cycles after its beat 0 was sampled on ``wreq_`` (beat 0 sampled at the end of cycle 0 leaves in cycle 11), provided that beat 1 followed in the next cycle and no other work contended for the slice or the commit port.
+The two beats of a commit leave in consecutive cycles, beat 0 first, and no other commit's beat comes between them. The unit starts a commit only with two credits in hand. A write is committed only after every host that may cache its line has answered a BISnpInv for it (see Transactions). When the memory port returns credits without delay, beat 0 of a write that misses the filter leaves on ``cmt_`` 12 cycles after its beat 0 was sampled on ``wreq_`` (beat 0 sampled at the end of cycle 0 leaves in cycle 12), provided that beat 1 followed in the next cycle and no other work contended for the slice or the commit port.
 
 BISnp
 ~~~~~
@@ -287,7 +287,7 @@ Order and collisions
    * - Two writes to one line
      - Commit in arrival order (the order of their beat 0 on ``wreq_``). The second waits until the first's tracker is freed.
    * - A write and a host read of one line, both outstanding
-     - Served one after the other in the order in which they reach the slice, which the ports do not fix: the order is free. If the read is tracked first, the write snoops the reading host before it commits. If the write commits first, the read is tracked after the commit.
+     - Served one after the other in the order in which the slice takes them from its queues. The ports fix that order only in the case given below the table, and otherwise it is free. If the read is tracked first, the write snoops the reading host before it commits. If the write commits first, the read is tracked after the commit.
    * - Two host reads of one line
      - Served in arrival order on ``hrd_``.
    * - Requests to different lines
@@ -308,6 +308,8 @@ Order and collisions
      - See Register ring.
    * - A BIST start and traffic
      - See Memory BIST.
+
+A slice takes host reads and writes from two queues, each in arrival order. When the first host read and the first write waiting in a slice can both be taken in one cycle, the slice takes the one whose class it did not take last, and after a core reset it takes the write. The ports fix such a cycle when the slices reopen after a memory BIST run, because the first host read and the first write that arrived for a slice during the run are then ready together. A write and a host read of one line that are the first of their kinds for their slice during a run are therefore served write first when the last request that the slice took before the run was a host read, or when it has taken none since a core reset, and read first when that request was a write.
 
 Errors
 ------

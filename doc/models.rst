@@ -206,7 +206,7 @@ Rules taken in the models
 The hazard rules of the slice leave the following points open. The models assume them, and the
 specification adopts them as rules.
 
-#. L0 grants a filter update ahead of any lookup, a host read lookup ahead of a write lookup, and the oldest write lookup first. The models check this order only.
+#. L0 grants a filter update ahead of any lookup, a host read lookup ahead of a write lookup, and the oldest write lookup first. The models check this order only. The specification has since settled a turn between host reads and writes at L0 (the design plan, Filter pipeline, L0 order), which the models were not run with: under it a host read can wait one cycle behind a write, which the models' fixed order never shows.
 #. The same-line and victim compares are made before the set lock check. A request that is held off by the set lock has not passed L0 and retries in the next cycle.
 #. The held-way mask is formed in L3 from the tracker table, and the table takes the L3 decision and its hold at the end of L3.
 #. A way SRAM is written at the end of the L1 cycle of an update. A lookup that writes the filter at once (a host read that installs into a free way, or a host read hit that needs no snoop) forms the word in L3, keeps it in its tracker, passes L0 again as an update ahead of other requests, and keeps the set lock until that write.

@@ -112,7 +112,7 @@ The filter takes at most one operation per cycle. An operation is either a looku
    * - Stage
      - Work
    * - L0
-     - Choose one operation: an update first, then a host read, then the oldest ready write. Same-line compare against every active tracker and victim line. Set lock check.
+     - Choose one operation: an update first, then a woken request, then a host read or the write at the head of its queue, in turn (see L0 order). Same-line compare against every active tracker and victim line. Set lock check.
    * - L1
      - Set index and enables to all eight ways through the collar input muxes. An update writes its word here.
    * - L2
@@ -121,6 +121,8 @@ The filter takes at most one operation per cycle. An operation is either a looku
      - Decision (commit, snoop, allocate, evict, or wait) on the L2 result and the held-way mask of the tracker table, which by then holds every earlier decision on the set.
 
 The read, compare and hit select of L2 are one cycle. The tag is compared without correction, because a correction in series would not fit the cycle (see Floorplan for the path). A lookup that needs to write the filter (an allocation, a new sharer, a corrected word) does not write from L3. Its write goes back to L0 as an update and is issued at L1, and the set stays locked until that write is done.
+
+L0 order. Updates go first, then woken requests. When a host read and a write are both ready at the heads of their queues, L0 takes the one whose class it did not take last, and after a core reset it takes the write. A fixed priority would let a sustained stream of one class hold back the other. A stream of host reads, for example, would stall the writes and with them the commit rate. The turn also orders a host read and a write of one line that are ready together, because each takes its place in the arrival order as it leaves its queue (see Hazard rules).
 
 ECC
 ~~~
@@ -180,7 +182,7 @@ Top
    * - Unit
      - Function
    * - Ingress
-     - Registers ``wreq_`` and computes the slice hash. Keeps a credit counter per slice (8 request beats). Broadcasts one beat per cycle on the request bus with one valid per slice, in arrival order. Beat 1 goes to the slice of its beat 0. A beat whose slice has no credit stops the ingress.
+     - Registers every ``wreq_`` input at the port, with no logic ahead of the port register, and computes the slice hash from the registered address in the next cycle. Keeps a credit counter per slice (8 request beats). Broadcasts one beat per cycle on the request bus with one valid per slice, in arrival order. Beat 1 goes to the slice of its beat 0. A beat whose slice has no credit stops the ingress. The 8 ``wreq_`` credits stand for the head register and seven stored beats. A beat in the port register was sent on one of them, so it always finds room. A credit is back on ``wreq_credit`` three cycles after its beat was sampled and can carry a beat in the fourth, so 8 credits carry one beat per cycle with four to spare.
    * - Host read routing
      - Registers ``hrd_`` and sends each read to its slice by the same hash, with a credit counter per slice (4 host reads).
    * - Response routing
@@ -212,7 +214,7 @@ The figures in this section are arithmetic on the plan. The workload run measure
 Miss latency
 ~~~~~~~~~~~~
 
-Beat 0 of a write that misses the filter leaves on ``cmt_`` 11 cycles after it is sampled, without contention, against the specification's limit of 14 cycles. There is no spine register. The request broadcast crosses about 700 um of spine within the top's 700 ps share of the cycle.
+Beat 0 of a write that misses the filter leaves on ``cmt_`` 12 cycles after it is sampled, without contention, against the specification's limit of 14 cycles. One of the 12 is the write request port register. Without it, the slice hash behind the port missed setup by 7.9 ps at SS after the 500 ps input budget (``wreq_addr[41]`` into the ingress head, spine-19). There is no spine register. The request broadcast crosses about 700 um of spine within the top's 700 ps share of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +222,29 @@ Beat 0 of a write that misses the filter leaves on ``cmt_`` 11 cycles after it i
    * - Cycle
      - Registers loaded at the end of the cycle
    * - 0
-     - Top ingress and the slice hash (beat 0 is on ``wreq_`` in cycle 0)
+     - Top write request port register (beat 0 is on ``wreq_`` in cycle 0)
    * - 1
-     - Slice input, write tracker allocated
+     - Top ingress head and the slice hash
    * - 2
-     - L0, payload SRAM takes beat 0
+     - Slice input, write tracker allocated
    * - 3
-     - L1, way SRAMs take the set index, payload SRAM takes beat 1
+     - L0, payload SRAM takes beat 0
    * - 4
-     - L2
+     - L1, way SRAMs take the set index, payload SRAM takes beat 1
    * - 5
-     - L3 and the commit request
+     - L2
    * - 6
-     - Top grant
+     - L3 and the commit request
    * - 7
-     - Slice grant
+     - Top grant
    * - 8
-     - Payload SRAM takes the read address of beat 0
+     - Slice grant
    * - 9
-     - Slice commit bus register (beat 0)
+     - Payload SRAM takes the read address of beat 0
    * - 10
-     - Row merge into the top output register. Beat 0 is on ``cmt_`` in cycle 11 and beat 1 in cycle 12.
+     - Slice commit bus register (beat 0)
+   * - 11
+     - Row merge into the top output register. Beat 0 is on ``cmt_`` in cycle 12 and beat 1 in cycle 13.
 
 Rates
 ~~~~~

@@ -57,16 +57,16 @@ Runs
      - What it checks
      - Cases
    * - ``+test=workload``
-     - Uncontended miss latency in every slice, which must be 11 cycles. Uniform random misses, sequential lines, a 4 KiB stride and a stream aimed at one slice, each at the full input rate. Then 800 random lines, each read by 1 to 16 hosts (own reads for some single sharers), are written once with every BISnp answered so that its last BIRsp comes exactly 249 cycles after it, while a host reads each line again as soon as its commit has left. Every BISnp must name exactly the line's sharers. Every error counter of the unit must then read zero.
-     - Figures ``miss_latency_cycles``, ``miss_write_gbps``, ``seq_write_gbps``, ``stride4k_write_gbps``, ``one_slice_write_gbps``, ``snoop_write_gbps`` and ``snoop_round_trip_cycles`` (mean cycles from a BISnp to its last BIRsp). Review rows 4, 5, 6, 7, 9, 17, 19 and 23. This run is the activity for power.
+     - Uncontended miss latency in every slice, which must be 12 cycles. Uniform random misses on five seeds of 400 lines each, then sequential lines, a 4 KiB stride and a stream aimed at one slice, each at the full input rate. Then five seeds of 160 random lines, each line read by 1 to 16 hosts (own reads for some single sharers), are written seed by seed with every BISnp answered so that its last BIRsp comes exactly 249 cycles after it, while a host reads each line again as soon as its commit has left. Every BISnp must name exactly the line's sharers. Every error counter of the unit must then read zero.
+     - Figures ``miss_latency_cycles``, ``miss_write_gbps``, ``seq_write_gbps``, ``stride4k_write_gbps``, ``one_slice_write_gbps``, ``snoop_write_gbps`` and ``snoop_round_trip_cycles`` (mean cycles from a BISnp to its last BIRsp). The two rates on random lines are the lowest over the five seeds, and each seed's rate is printed. Review rows 4, 5, 6, 7, 9, 17, 19 and 23. This run is the activity for power.
    * - ``+test=bist``
-     - A march over all 88 macros started from the ring. ``BIST_CYCLES`` read over the ring is the figure, and must be at least 5,120 and under 5,600. Every ``BIST_RESULT`` must be clear and L0 closed during the run. Starts are refused with a valid filter entry and with a write waiting for BIRsp, and the filter keeps its entries. Writes and host reads sent during a run, with a second request, are served only after the run and the filter initialization. A stream of host reads meets a start, and one more read is sent at the cycle where the hold closed. A core reset in mid-run clears the run, and the unit then works.
-     - Figures ``bist_cycles`` and ``bist_macros_passed``. ``model_bist_start_on_accepted_read``. Review rows 11 and 25.
+     - A march over all 88 macros started from the ring. ``BIST_CYCLES`` read over the ring is the figure, and must be at least 5,120 and under 5,600. Every ``BIST_RESULT`` must be clear and L0 closed during the run. Starts are refused with a valid filter entry and with a write waiting for BIRsp, and the filter keeps its entries. Writes and host reads sent during a run, with a second request, are served only after the run and the filter initialization. A stream of host reads meets a start, and one more read is sent at the cycle where the hold closed. A core reset in mid-run clears the run, and the unit then works. In every slice a write and a host read of one line wait out the first run after the reset and must be served write first: the write commits with no BISnp, and the read is tracked after it. The same pair waits out the run with traffic, after every slice has taken a write last, and must be served read first: the read is tracked, and the write then snoops exactly the reader before it commits. The slice of a read sent at the start of that run is not judged, because that read may wait out the run too and meet the pair.
+     - Figures ``bist_cycles`` and ``bist_macros_passed``. ``model_bist_start_on_accepted_read``. The order in which L0 takes a host read and a write. Review rows 11 and 25.
    * - ``+test=collisions``
-     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 11 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain. In every slice two write misses to one set, sent back to back, leave on ``cmt_`` 11 and 13 cycles after their beat 0, because the set lock keeps the second at L0 until the first has decided at L3.
+     - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 12 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain. In every slice two write misses to one set, sent back to back, leave on ``cmt_`` 12 and 14 cycles after their beat 0, because the set lock keeps the second at L0 until the first has decided at L3.
      - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
    * - ``+test=errors``
-     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (12), ``ECC_CORRECTED`` counts each, the next miss takes 11 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
+     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (13), ``ECC_CORRECTED`` counts each, the next miss takes 12 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
      - ``model_stale_birsp_after_reset``. Review rows 2, 24 and 26.
    * - ``+test=resets``
      - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards. A write header to slice 0 is cut by a ring reset where its data flit would come: no response returns and ``TRACKER_LIMIT`` keeps its value.
@@ -78,10 +78,57 @@ Runs
      - Shared and own reads, writes and silent drops on 32 lines, ten of them in one set, with answer delays from 0 to 300 cycles, back-pressure on every receiver and idle cycles between beats. An even seed also limits two slices to one to four write trackers.
      - Full sets, evictions, same-line chains and tracker limits under random timing.
 
+Rates over seeds
+~~~~~~~~~~~~~~~~
+
+The five seeds of the workload (1 to 5 at ``+seed=1``) hold as many lines together as the single stream that they replace, 2,000 misses and 800 snooped lines. Five seeds at that stream's length would add about 39,000 cycles, about 8 s, which the bench's budget of 40 s for all runs does not hold.
+
+The figures ``miss_write_gbps`` and ``snoop_write_gbps`` are the sustained rate: the lines that the unit took on ``wreq_``, from the first line's beat 0 to the last line's beat 1, at the lowest of the five seeds. The bench offers every line as soon as it holds a credit, and the unit holds back credits whenever its ingress, its slices or its trackers cannot keep up, so a unit that cannot sustain the rate stalls the stream and the figure falls. Every line must still commit with its own data, which the scoreboard checks. Each seed's line also gives the commit port's rate between 25% and 95% (20% and 95% for snooped lines) of the stream's commits, and the cycles in which a due beat waited for a credit.
+
+The commit port's window rate falls short of 32 GB/s at some seeds, while the unit took every line at full rate. The commit port runs at exactly the offered rate, so a commit that becomes ready a cycle late leaves an empty slot that is never made up, and the stream's last commits leave that much later. A cycle trace of seeds 2 to 10 found 88 such slots and, in every one, no slice held a ready commit that was not granted. The late commits come from the slices: a slice whose payload SRAM is read by a commit cannot store new beats in that cycle, so it handles one line every four cycles while a run of lines falls into it; two lines of one set wait on the set lock; and a snooped line is ready when its last BIRsp arrives, which the snoop's place in L0 and the hosts' answers spread over 264 to 281 cycles. The loss is latency, not rate: the slots lost stay bounded, because no credit was ever held back.
+
+The rates below come from ``signoff run --only design,bench`` on the RTL with the write request port register (12-cycle miss latency), in the sign-off run of spine-24's RTL (41 s for all runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Misses, taken
+     - Misses, commit window
+     - Snooped, taken
+     - Snooped, commit window
+   * - 1
+     - 32.000
+     - 32.000
+     - 32.000
+     - 31.733
+   * - 2
+     - 32.000
+     - 32.000
+     - 32.000
+     - 31.471
+   * - 3
+     - 32.000
+     - 32.000
+     - 32.000
+     - 32.000
+   * - 4
+     - 32.000
+     - 32.000
+     - 32.000
+     - 31.866
+   * - 5
+     - 32.000
+     - 31.886
+     - 32.000
+     - 31.733
+
+No seed had a cycle without a credit. A run with 2,000 misses and 800 snooped lines per seed, made once outside sign-off on the same RTL, gave commit window rates of 31.977 to 32.000 GB/s on misses and 31.578 to 32.000 GB/s on snooped lines. At 4,000 snooped lines some sets overflow, and the BISnp of the evictions then fail the run's rule that every BISnp names exactly the readers of a written line.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four of the top's 30 mutants over all modules and four of its 20 in control logic survive the runs above. The command's own proof of them did not finish at this size, so each verdict below is a reading of the RTL, not a proof.
+The last mutant run (``signoff run --only design,bench,mutants`` on the RTL with the write request port register, 12 minutes) caught 26 of the top's 30 mutants over all modules (85% needed) and 17 of its 20 in control logic (70% needed). The command's own proof of the survivors did not finish at this size, so each verdict below is a reading of the RTL, not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -100,5 +147,5 @@ Four of the top's 30 mutants over all modules and four of its 20 in control logi
      - Equivalent: beats arrive in order from one queue, and the flag is cleared at allocation.
    * - A constant bit inverted in the ``unknown_any`` branch of the decision
      - Equivalent: that branch always snoops, so the flag is never read.
-   * - The reset value of the L0 read preference inverted
-     - Not caught. The RTL alternates host reads and writes at L0 and takes the write first after a reset, while the plan puts host reads ahead of writes. A test written from the plan fails the unchanged RTL, so the documents and the RTL must be brought into line first.
+
+The reset value of the L0 read preference inverted in slice 5, which survived the earlier mutant runs, is caught by ``+test=bist``, whose first run after the reset then finds the host read served first in that slice. The same mutant, applied by hand to a copy of the RTL, fails that check, and a copy whose L0 always prefers the write fails the check of the second run. The enable of the filter write's way register in slice 5 stuck at 1 was caught by the errors run until the write port register moved every write one cycle later against host reads and BIRsp. The errors run and the same-set case of the collisions run now send their timed writes ``WRITE_PORT_CYCLES`` earlier, and catch it again.

@@ -194,6 +194,11 @@ module bisf_tb;
   bit reset_with_ring = '0;
   int core_resets = '0;
   longint first_wreq_credit_cycle = -1;
+
+  // beats accepted on wreq_ and cycles in which a due beat waited for a credit
+  longint write_accept_cycles[$];
+  longint last_write_beat_cycle = -1;
+  int write_stall_cycles = 0;
   longint first_hrd_credit_cycle = -1;
   longint first_write_cycle = -1;
   longint first_read_cycle = -1;
@@ -597,12 +602,16 @@ module bisf_tb;
       end
       return;
     end
+    if (wreq_credits == 0 && (beat1_pending ? beat_gap == 0 : write_queue.size() > 0)) begin
+      write_stall_cycles++;
+    end
     if (beat1_pending) begin
       if (beat_gap > 0) begin
         beat_gap--;
       end else if (wreq_credits > 0) begin
         wreq_credits--;
         beat1_pending = 1'b0;
+        last_write_beat_cycle = cycle;
         next_wreq_valid = 1'b1;
         drive_counts_write = 1'b1;
         next_wreq_beat = 1'b1;
@@ -616,6 +625,7 @@ module bisf_tb;
       r = write_queue.pop_front();
       current_request = r;
       wreq_credits--;
+      write_accept_cycles.push_back(cycle);
       beat1_pending = 1'b1;
       beat_gap = r.gap;
       next_wreq_valid = 1'b1;
@@ -1067,6 +1077,19 @@ module bisf_tb;
     read_queue.push_back(r);
   endfunction
 
+  // the write reaches l0 gap cycles after the read, or before it for a negative gap
+  task automatic send_read_and_write(bit own, int host, line_t r, line_t w, int gap);
+    if (gap >= WRITE_PORT_CYCLES) begin
+      send_read(own, host, r);
+      wait_cycles(gap - WRITE_PORT_CYCLES);
+      send_write(w, 0);
+    end else begin
+      send_write(w, 0);
+      wait_cycles(WRITE_PORT_CYCLES - gap);
+      send_read(own, host, r);
+    end
+  endtask
+
   function automatic bit read_queued(int host, line_t a);
     if (drive_counts_read && next_hrd_host == 4'(host) && next_hrd_addr == a) begin
       return 1'b1;
@@ -1236,6 +1259,23 @@ module bisf_tb;
     end
   endfunction
 
+  // the rate at which the unit took lines on wreq_, from the first line's beat 0 to the last line's beat 1.
+  // the unit holds back credits whenever it cannot keep up, so this is its sustained rate
+  function automatic real accepted_rate();
+    int n;
+    n = write_accept_cycles.size();
+    if (n < 16 || last_write_beat_cycle < write_accept_cycles[0]) begin
+      fail($sformatf("too few accepted lines (%0d) to measure a rate", n));
+    end
+    return 64.0 * real'(n) / (real'(last_write_beat_cycle - write_accept_cycles[0] + 1) * period_ns);
+  endfunction
+
+  function automatic void start_stream();
+    model.commit_times.delete();
+    write_accept_cycles.delete();
+    write_stall_cycles = 0;
+  endfunction
+
   function automatic real window_rate(int first_percent, int last_percent);
     int n;
     int first;
@@ -1345,13 +1385,12 @@ module bisf_tb;
 
   // workload: misses, streams, one slice, then snooped lines
 
-  task automatic measure_stream(string name, int kind, int count);
+  task automatic measure_stream(string name, int kind, int count, output real rate);
     line_t base;
     line_t a;
-    real rate;
     base = random_line();
     base[15:0] = '0;
-    model.commit_times.delete();
+    start_stream();
     for (int i = 0; i < count; i++) begin
       case (kind)
         0: a = random_line();
@@ -1366,8 +1405,19 @@ module bisf_tb;
     end
     wait_quiet(8 * count + 2000);
     rate = window_rate(25, 95);
-    $display("FIGURE %s %0.3f", name, rate);
+    if (kind != 0) begin
+      $display("FIGURE %s %0.3f", name, rate);
+    end
   endtask
+
+  // the rates on random lines are the lowest over RATE_SEEDS streams, each drawn from its own seed
+  localparam int RATE_SEEDS = 5;
+  localparam int MISS_LINES = 400;
+  localparam int SNOOP_LINES = 160;
+
+  function automatic int stream_seed(int stream);
+    return RATE_SEEDS * (seed - 1) + stream + 1;
+  endfunction
 
   // a host reads every line again once its commit has left
   bit consumer_on = 1'b0;
@@ -1397,6 +1447,8 @@ module bisf_tb;
     int count;
     int mark;
     real rate;
+    real lowest;
+    real accepted;
     real round_trip;
 
     start_unit();
@@ -1417,13 +1469,27 @@ module bisf_tb;
       end
     end
 
-    measure_stream("miss_write_gbps", 0, 2000);
-    measure_stream("seq_write_gbps", 1, 1000);
-    measure_stream("stride4k_write_gbps", 2, 1000);
-    measure_stream("one_slice_write_gbps", 3, 400);
+    lowest = 0.0;
+    for (int k = 0; k < RATE_SEEDS; k++) begin
+      seed_random(stream_seed(k));
+      measure_stream("miss_write_gbps", 0, MISS_LINES, rate);
+      accepted = accepted_rate();
+      $display("seed %0d miss_write_gbps %0.3f (commit window %0.3f, %0d cycles without a credit)",
+               stream_seed(k), accepted, rate, write_stall_cycles);
+      if (k == 0 || accepted < lowest) begin
+        lowest = accepted;
+      end
+    end
+    $display("FIGURE miss_write_gbps %0.3f", lowest);
+    measure_stream("seq_write_gbps", 1, 1000, rate);
+    measure_stream("stride4k_write_gbps", 2, 1000, rate);
+    measure_stream("one_slice_write_gbps", 3, 400, rate);
 
-    // hosts read the lines first, with 1 to 16 sharers each
-    for (int i = 0; i < 800; i++) begin
+    // hosts read the lines of every seed first, with 1 to 16 sharers each
+    for (int i = 0; i < RATE_SEEDS * SNOOP_LINES; i++) begin
+      if (i % SNOOP_LINES == 0) begin
+        seed_random(stream_seed(i / SNOOP_LINES));
+      end
       pick = random_range(0, 99);
       if (pick < 40) begin
         count = 1;
@@ -1448,8 +1514,7 @@ module bisf_tb;
     end
     wait_quiet(60000);
 
-    // then every line is written once, with BIRsp 249 cycles after each BISnp, and read again once written
-    model.commit_times.delete();
+    // then every line is written once, seed by seed, with BIRsp 249 cycles after each BISnp, and read again once written
     model.round_trip_sum = 0.0;
     model.round_trip_count = 0;
     answer_exact = 1'b1;
@@ -1460,16 +1525,26 @@ module bisf_tb;
     fork
       consumer();
     join_none
-    foreach (lines[i]) begin
-      send_write(lines[i], 0);
+    lowest = 0.0;
+    for (int k = 0; k < RATE_SEEDS; k++) begin
+      start_stream();
+      for (int i = k * SNOOP_LINES; i < (k + 1) * SNOOP_LINES; i++) begin
+        send_write(lines[i], 0);
+      end
+      wait_quiet(60000);
+      rate = window_rate(20, 95);
+      accepted = accepted_rate();
+      $display("seed %0d snoop_write_gbps %0.3f (commit window %0.3f, %0d cycles without a credit)",
+               stream_seed(k), accepted, rate, write_stall_cycles);
+      if (k == 0 || accepted < lowest) begin
+        lowest = accepted;
+      end
     end
-    wait_quiet(60000);
     consumer_on = 1'b0;
     answer_exact = 1'b0;
     check_error_counters("after the workload");
-    rate = window_rate(20, 95);
     round_trip = model.round_trip_sum / real'(model.round_trip_count);
-    $display("FIGURE snoop_write_gbps %0.3f", rate);
+    $display("FIGURE snoop_write_gbps %0.3f", lowest);
     $display("FIGURE snoop_round_trip_cycles %0.2f", round_trip);
     if (model.bisnp_log.size() - mark != lines.size()) begin
       fail($sformatf("%0d snooped writes sent %0d BISnp", lines.size(), model.bisnp_log.size() - mark));
@@ -1546,6 +1621,67 @@ module bisf_tb;
     end
   endtask
 
+  // a write and a host read of one line in every slice wait out a run and meet at l0 when the slices reopen
+  line_t order_line[SLICES];
+  int order_host[SLICES];
+  logic [15:0] order_tag[SLICES];
+  int order_commit_mark;
+  int order_completion_mark;
+  int order_bisnp_mark;
+
+  task automatic send_order_pairs(int first_host);
+    order_commit_mark = model.commit_log.size();
+    order_completion_mark = model.completion_log.size();
+    order_bisnp_mark = model.bisnp_log.size();
+    for (int s = 0; s < SLICES; s++) begin
+      order_line[s] = make_line(s, random_range(0, 255), 35'(random64()));
+      order_host[s] = (first_host + s) % HOSTS;
+      order_tag[s] = next_read_tag[order_host[s]];
+      send_write(order_line[s], 0);
+      send_read(1'b0, order_host[s], order_line[s]);
+    end
+  endtask
+
+  // checked is clear for a slice whose order the ports leave free, and every line that a host still holds is written after
+  task automatic check_order_pairs(bit write_first, bit checked[SLICES], string what);
+    longint t_commit;
+    longint t_read;
+    bit held[SLICES];
+    int mark;
+    for (int s = 0; s < SLICES; s++) begin
+      t_commit = model.commit_cycle(order_commit_mark, order_line[s]);
+      t_read = model.read_tracked_cycle(order_completion_mark, order_host[s], order_tag[s]);
+      if (t_commit < 0 || t_read < 0) begin
+        fail($sformatf("%s: the write or the host read of line %012h in slice %0d did not complete", what, order_line[s], s));
+      end
+      if (checked[s] && write_first) begin
+        model.expect_no_bisnp(order_bisnp_mark, order_line[s], $sformatf("%s, slice %0d, write first", what, s));
+        if (t_read <= t_commit) begin
+          fail($sformatf("%s: slice %0d tracked the host read in cycle %0d, before the write committed in cycle %0d", what, s, t_read, t_commit));
+        end
+      end
+      if (checked[s] && !write_first) begin
+        model.expect_bisnp(order_bisnp_mark, order_line[s], 1'b0, 16'(1) << order_host[s], 1'b0, $sformatf("%s, slice %0d, read first", what, s));
+        if (t_commit <= t_read) begin
+          fail($sformatf("%s: slice %0d committed the write in cycle %0d, before it tracked the host read in cycle %0d", what, s, t_commit, t_read));
+        end
+      end
+    end
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < SLICES; s++) begin
+      held[s] = model.cached_hosts(order_line[s]) != 0;
+      if (held[s]) begin
+        send_write(order_line[s], 0);
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      if (held[s]) begin
+        model.expect_bisnp(mark, order_line[s], 1'b0, 16'(1) << order_host[s], 1'b0, $sformatf("%s, a write after the pair in slice %0d", what, s));
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [15:0] control;
     logic [15:0] value;
@@ -1556,6 +1692,7 @@ module bisf_tb;
     int mark;
     longint hold_offset;
     bit ran;
+    bit every_slice[SLICES];
     line_t x;
     line_t y;
 
@@ -1568,6 +1705,7 @@ module bisf_tb;
     if (!value[2]) begin
       fail($sformatf("SLICE_STATUS of slice 0 reads %04h during a run, L0 not closed", value));
     end
+    send_order_pairs(0);
     wait_bist_done(control);
     t_done = cycle;
     reg_read(0, REG_BIST_CYCLES, cycles);
@@ -1583,6 +1721,9 @@ module bisf_tb;
     if (cycles < MARCH_OPERATIONS || cycles >= BIST_LIMIT_CYCLES || longint'(cycles) > t_done - t_request) begin
       fail($sformatf("BIST_CYCLES reads %0d; the bench saw the run end %0d cycles after its request", cycles, t_done - t_request));
     end
+    wait_quiet();
+    every_slice = '{default: 1'b1};
+    check_order_pairs(1'b1, every_slice, "the first run after a core reset");
     check_slices_open("after the measured run");
     short_traffic(20, 8);
 
@@ -1620,6 +1761,10 @@ module bisf_tb;
 
     // traffic that arrives during a run waits for it, and one read meets the start
     model_bist_start_on_accepted_read(hold_offset);
+    for (int s = 0; s < SLICES; s++) begin
+      send_write(make_line(s, random_range(0, 255), 35'(random64())), 0);
+    end
+    wait_quiet();
     traffic_during_run(hold_offset, ran);
     if (!ran) begin
       traffic_during_run(-1, ran);
@@ -1627,7 +1772,7 @@ module bisf_tb;
 
     // a core reset aborts a run
     reg_write(0, REG_BIST_CONTROL, 16'h0001);
-    wait_cycles(2000);
+    wait_cycles(300);
     reg_read(0, REG_BIST_CONTROL, control);
     if (!control[0]) begin
       fail($sformatf("BIST_CONTROL reads %04h in mid-run", control));
@@ -1694,6 +1839,7 @@ module bisf_tb;
     int completion_mark;
     line_t early;
     line_t during[$];
+    bit checked[SLICES];
     string outcome;
     early = random_line();
     commit_mark = model.commit_log.size();
@@ -1714,6 +1860,7 @@ module bisf_tb;
       fail($sformatf("BIST_CONTROL reads %04h just after a start, not running", control));
     end
     if (ran) begin
+      send_order_pairs(8);
       for (int i = 0; i < 4; i++) begin
         send_write(random_line(), i);
         during.push_back(random_line());
@@ -1745,6 +1892,12 @@ module bisf_tb;
       if (failures != 0) begin
         fail($sformatf("%0d macros failed the march with traffic waiting", failures));
       end
+
+      // the early read, if it waited out the run too, was the first read of its slice
+      for (int s = 0; s < SLICES; s++) begin
+        checked[s] = !(early_offset >= 0 && s == int'(slice_of(early)));
+      end
+      check_order_pairs(1'b0, checked, "a run after writes in every slice");
     end
     mark = model.bisnp_log.size();
     foreach (during[i]) begin
@@ -2280,9 +2433,7 @@ module bisf_tb;
       a = lines[pick];
       b = set_line(0, 170, 30 + offset);
       lines.push_back(b);
-      send_read(1'b0, 14, b);
-      wait_cycles(offset);
-      send_write(a, 0);
+      send_read_and_write(1'b0, 14, b, a, offset);
       wait_quiet();
     end
 
@@ -2924,13 +3075,9 @@ module bisf_tb;
       for (int s = 0; s < SLICES; s++) begin
         if (position[s] >= 0) begin
           if (ahead) begin
-            send_read(1'b0, other[s], y[s]);
-            wait_cycles(1);
-            send_write(x[s], 0);
+            send_read_and_write(1'b0, other[s], y[s], x[s], 1);
           end else begin
-            send_write(x[s], 0);
-            wait_cycles(1);
-            send_read(1'b0, other[s], y[s]);
+            send_read_and_write(1'b0, other[s], y[s], x[s], -1);
             wait_cycles(1);
             send_read(1'b0, third[s], w[s]);
           end
@@ -2994,7 +3141,7 @@ module bisf_tb;
     wait_bisnp_count(mark + SLICES, "writes held before a correction");
     hold_answers = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      release_answers(a[s], 1'b0, 1);
+      release_answers(a[s], 1'b0, 1 + WRITE_PORT_CYCLES);
       wait_cycles(s);
       send_write(x[s], 0);
       wait_cycles(60);
@@ -3119,7 +3266,9 @@ module bisf_tb;
     bit lost;
     for (int k = 0; k < 16; k++) begin
       for (int write = 0; write < 2; write++) begin
-        reg_write(3, REG_TRACKER_LIMIT, 16'd20);
+        if (!write) begin
+          reg_write(3, REG_TRACKER_LIMIT, 16'd20);
+        end
         ring_shift_ns = 0.37;
         fork
           ring_access(1'(write), 3, REG_TRACKER_LIMIT, 16'd7, 1'b0, error, data, lost);

@@ -36,7 +36,10 @@ package bisf_tb_pkg;
   localparam int FIRST_READ_TRACKER = 32;
   localparam int LAST_TRACKER = 39;
 
-  localparam int MISS_LATENCY = 11;
+  localparam int MISS_LATENCY = 12;
+
+  // a write reaches l0 this many cycles after a host read or a BIRsp sent in the same cycle, for its port register
+  localparam int WRITE_PORT_CYCLES = 1;
   localparam int MARCH_OPERATIONS = 5120;
   localparam int FILTER_INIT_CYCLES = 256;
   localparam int BIST_LIMIT_CYCLES = 5600;
