@@ -149,7 +149,16 @@ check-sram-bars-cases:
 	  echo "PASS check-sram-bars-cases: the marker off the SRAM's pins was refused"
 
 # every case first, then the checks on the levels as they stand
+# hold buffers of the final databases by path class (reported, not judged)
+hold-classes:
+	mkdir -p $(PHYSICAL_BUILD)
+	DESIGN=bisf_slice HOLD_DB=$(CLOCK_SLICE_DB) SDC=constraints/bisf_slice.sdc SDC_MODE=func \
+	  $(call layout,scripts/hold_classes.tcl) > $(PHYSICAL_BUILD)/hold_classes_slice.log 2>&1 || (tail -5 $(PHYSICAL_BUILD)/hold_classes_slice.log; exit 1)
+	DESIGN=bisf_top SLICE_VIEWS=$(CLOCK_SLICE_VIEWS) HOLD_DB=$(CLOCK_TOP_DB) SDC=constraints/bisf_top.sdc SDC_MODE=func \
+	  $(call layout,scripts/hold_classes.tcl) > $(PHYSICAL_BUILD)/hold_classes_top.log 2>&1 || (tail -5 $(PHYSICAL_BUILD)/hold_classes_top.log; exit 1)
+	grep -h "^hold buffers" $(PHYSICAL_BUILD)/hold_classes_slice.log $(PHYSICAL_BUILD)/hold_classes_top.log
+
 check-physical-cases: check-outline-cases check-channels-cases check-clock-cases check-ir-sum-cases check-sram-bars-cases
 check-physical: check-outline check-channels check-clock check-ir-sum
 
-.PHONY: check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-sram-bars check-sram-bars-cases check-physical check-physical-cases
+.PHONY: hold-classes check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-sram-bars check-sram-bars-cases check-physical check-physical-cases
