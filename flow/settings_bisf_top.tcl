@@ -142,6 +142,10 @@ set clock_layers M6-M7
 set route_layer_adjustments {}
 set route_repair_rounds 2
 set routed_hold_margin 5
+# setup the routed ECO keeps in hand (ps) on sign-off's extraction: sign-off
+# read spine-24's birsp_valid[3] port path 4.2 ps short where this stage's
+# reading of the same extraction met it
+set routed_setup_margin 10
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -46,10 +46,12 @@ proc hold_without {name corner} {
   return $worst
 }
 
-# hold buffers on the worst path of each endpoint that misses setup at SS
+# hold buffers on the worst path of each endpoint within routed_setup_margin
+# of a setup miss at SS
 proc setup_hold_buffers {} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  global routed_setup_margin
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $routed_setup_margin] {
     foreach point [get_property $path points] {
       set inst [[get_property $point pin] instance]
       set name [get_full_name $inst]
@@ -83,9 +85,10 @@ while {1} {
 }
 puts "hold buffers taken out: [llength $removed] ([join $removed {, }])"
 
-# what still misses setup on sign-off's extraction is sized and buffered by
-# the repair; the flow's own extraction had left spine-22 43.7 ps short there
-repair_timing -setup
+# what still misses setup on sign-off's extraction, or meets it by less than
+# the margin, is sized and buffered by the repair; the flow's own extraction
+# had left spine-22 43.7 ps short there
+repair_timing -setup -setup_margin $routed_setup_margin
 source flow/supplies.tcl
 detailed_placement
 check_placement
