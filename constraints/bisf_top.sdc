@@ -30,6 +30,14 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # asynchronous clocks have no hold relation
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+} else {
+  # in shift scan_en holds SE at 1 on every scan flop, so no D pin takes data, while the kit's scan flop
+  # checks hold at D all the same; ring_clk reaches the slices 100 to 130 ps after clk, which flat timing
+  # of spine-24 showed as 152 hold misses at FF on those D pins inside the slices
+  set ring_scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock ring_clk -edge_triggered -cells]]
+  if {[llength $ring_scan_flops]} {
+    set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects $ring_scan_flops -filter "lib_pin_name == D"]
+  }
 }
 
 # on-chip variation

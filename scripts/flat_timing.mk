@@ -7,11 +7,14 @@ ifndef layout
 include tools/flow.mk
 endif
 
-FLAT_BUILD := $(BUILD)/checks/flat_timing
-FLAT_TOP_NETLIST ?= $(BUILD)/flow/bisf_top/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/flow/bisf_top/final.spef
-FLAT_SLICE_NETLIST ?= $(BUILD)/flow/bisf_slice/views/bisf_slice.v
-FLAT_SLICE_SPEF ?= $(BUILD)/flow/bisf_slice/views/bisf_slice.spef
+FLAT_BUILD ?= $(BUILD)/checks/flat_timing
+# each level's sign-off folder: layout/final.v and parasitics/CORNER.spef
+FLAT_TOP ?= $(BUILD)/signoff/bisf_top
+FLAT_SLICE ?= $(BUILD)/signoff/bisf_slice
+# the kit's sequential cells as sign-off prepared them, and the slice's views
+# that the top's sign-off reads
+FLAT_KIT := $(FLAT_SLICE)/liberty
+FLAT_SLICE_VIEWS ?= $(BUILD)/flow/bisf_slice/views
 FLAT_SDC ?= constraints/bisf_top.sdc
 FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= SS FF TT
@@ -19,19 +22,42 @@ FLAT_CORNERS ?= SS FF TT
 # typical corner is only reported
 FLAT_SETUP_CORNERS ?= SS FF
 FLAT_HOLD_CORNERS ?= SS FF
-# a session takes about 3.5 GB and a minute on one thread
-FLAT_JOBS ?= 4
-FLAT_THREADS ?= 1
 # share of a level's nets that may have a loaded driver without parasitics
 FLAT_UNANNOTATED_MAX_PCT ?= 0.1
+
+# the flat sessions run in the layout tool, a session in about a minute and
+# 3.5 GB on one thread. the top alone runs in sign-off's own timer, which
+# takes the same reference registers as sign-off, where the layout tool
+# takes others
+FLAT_JOBS ?= 3
+FLAT_THREADS ?= 1
+flat_reference_timer = openroad -no_init -no_splash -exit $(1)
+
 FLAT_FIGURES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).figures))
 
-# one session: mode, corner, output folder and slice parasitics. the figures
-# are removed again when the log shows a message that stops the flow
+# messages of the top alone that stop it: a constraint that names nothing,
+# and an error
+flat_log_check = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)|\[ERROR ' $(1) \
+  || { echo "$(1): the messages above stop the flow"; false; }
+
+flat_environment = SDC=$(FLAT_SDC) FLAT_THREADS=$(FLAT_THREADS) FLAT_KIT=$(FLAT_KIT) \
+  FLAT_SLICE_VIEWS=$(FLAT_SLICE_VIEWS) FLAT_UNANNOTATED_MAX_PCT=$(FLAT_UNANNOTATED_MAX_PCT)
+
+# the top alone: mode, corner, output folder and the top's sign-off folder.
+# it writes the registers that the port budgets count from
+flat_reference = mkdir -p $(3) && rm -f $(3)/$(1)_$(2).reference && \
+  { $(flat_environment) SDC_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_STEP=reference FLAT_TOP=$(4) FLAT_SLICE=$(FLAT_SLICE) \
+    $(call flat_reference_timer,scripts/flat_timing.tcl) > $(3)/$(1)_$(2).reference.log 2>&1 \
+    || { rm -f $(3)/$(1)_$(2).reference; tail -20 $(3)/$(1)_$(2).reference.log; exit 1; }; } && \
+  { $(call flat_log_check,$(3)/$(1)_$(2).reference.log) || { rm -f $(3)/$(1)_$(2).reference; exit 1; }; }
+
+# both levels: mode, corner, output folder, the slice's sign-off folder and
+# the file of reference registers. the figures are removed again when the
+# log shows a message that stops the flow
 flat_session = mkdir -p $(3) && rm -f $(3)/$(1)_$(2).figures && \
-  { SDC=$(FLAT_SDC) SDC_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_THREADS=$(FLAT_THREADS) \
-    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
+  { $(flat_environment) SDC_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_STEP=flat FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(4) \
+    PORT_REFERENCE_CLK="$$(awk '$$1 == "clk" { print $$2 }' $(5))" \
+    PORT_REFERENCE_RING_CLK="$$(awk '$$1 == "ring_clk" { print $$2 }' $(5))" \
     $(call layout,scripts/flat_timing.tcl) > $(3)/$(1)_$(2).log 2>&1 \
     || { rm -f $(3)/$(1)_$(2).figures; tail -20 $(3)/$(1)_$(2).log; exit 1; }; } && \
   { $(layout_log_check) $(3)/$(1)_$(2).log || { rm -f $(3)/$(1)_$(2).figures; exit 1; }; }
@@ -98,33 +124,74 @@ flat-timing:
 flat-timing-table:
 	@$(call flat_table,$(FLAT_FIGURES))
 
-$(FLAT_BUILD)/%.figures: flat-timing-inputs
-	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_BUILD),$(FLAT_SLICE_SPEF))
+$(FLAT_BUILD)/%.reference: flat-timing-inputs
+	$(call flat_reference,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_BUILD),$(FLAT_TOP))
 
+# the registers stay beside the figures that count from them
+.PRECIOUS: $(FLAT_BUILD)/%.reference
+$(FLAT_BUILD)/%.figures: $(FLAT_BUILD)/%.reference
+	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_BUILD),$(FLAT_SLICE),$<)
+
+# the sessions refuse a missing input as well; this finds it before they start
+FLAT_INPUTS := $(FLAT_SDC) $(FLAT_SLICE_VIEWS)/bisf_slice.lef \
+  $(foreach role,slow fast typical,$(FLAT_SLICE_VIEWS)/bisf_slice_$(role).lib) \
+  $(foreach level,$(FLAT_TOP) $(FLAT_SLICE),$(level)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(level)/parasitics/$(corner).spef))
 flat-timing-inputs:
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC); do \
+	@for file in $(FLAT_INPUTS); do \
 	  if [ ! -s $$file ]; then echo "FAIL flat timing: $$file is missing or empty"; exit 1; fi; \
 	done
 
-# bad inputs that must fail: slice parasitics that hold one net of about
-# 52,000, slice parasitics that are absent, and a figures line with a hold
-# miss at the fast corner
+# bad inputs that must fail, each against the real top and slice: slice
+# parasitics of one net of about 52,000, absent slice parasitics, a budget
+# reference that the flat netlist lacks, sign-off's timing that took another
+# reference register, a log line of a constraint that names nothing, and a
+# figures line with a hold miss at the fast corner
 FLAT_CASES := $(FLAT_BUILD)/cases
+FLAT_CASE_REFERENCE := $(FLAT_CASES)/func_SS.reference
 flat-timing-cases:
-	$(call flat_session,func,SS,$(FLAT_CASES)/one_net,tests/cases/flat_timing_one_net_slice.spef)
-	$(FLAT_MAKE) flat-timing-table FLAT_FIGURES=$(FLAT_CASES)/one_net/func_SS.figures > $(FLAT_CASES)/one_net.txt; \
+	rm -rf $(FLAT_CASES)
+	mkdir -p $(FLAT_CASES)/one_net/slice/layout $(FLAT_CASES)/one_net/slice/parasitics $(FLAT_CASES)/absent/slice/layout
+	ln -s $(abspath $(FLAT_SLICE))/layout/final.v $(FLAT_CASES)/one_net/slice/layout/final.v
+	ln -s $(abspath tests/cases/flat_timing_one_net_slice.spef) $(FLAT_CASES)/one_net/slice/parasitics/SS.spef
+	ln -s $(abspath $(FLAT_SLICE))/layout/final.v $(FLAT_CASES)/absent/slice/layout/final.v
+	$(call flat_reference,func,SS,$(FLAT_CASES),$(FLAT_TOP))
+	( $(call flat_session,func,SS,$(FLAT_CASES)/one_net,$(FLAT_CASES)/one_net/slice,$(FLAT_CASE_REFERENCE)) ) \
+	  > $(FLAT_CASES)/one_net.txt 2>&1; \
 	  status=$$?; \
-	  cat $(FLAT_CASES)/one_net.txt; \
-	  if [ $$status -eq 0 ] || ! grep -q "FAIL func SS: annotation" $(FLAT_CASES)/one_net.txt; then \
+	  grep -h "annotation" $(FLAT_CASES)/one_net.txt; \
+	  if [ $$status -eq 0 ] || [ -e $(FLAT_CASES)/one_net/func_SS.figures ] || ! grep -q "without parasitics" $(FLAT_CASES)/one_net.txt; then \
 	    echo "FAIL flat-timing-cases: slice parasitics of one net were not refused"; exit 1; \
 	  fi
-	( $(call flat_session,func,SS,$(FLAT_CASES)/absent,$(FLAT_CASES)/absent/bisf_slice.spef) ) > $(FLAT_CASES)/absent.txt 2>&1; \
+	( $(call flat_session,func,SS,$(FLAT_CASES)/absent,$(FLAT_CASES)/absent/slice,$(FLAT_CASE_REFERENCE)) ) > $(FLAT_CASES)/absent.txt 2>&1; \
 	  status=$$?; \
 	  $(FLAT_MAKE) flat-timing-table FLAT_FIGURES=$(FLAT_CASES)/absent/func_SS.figures >> $(FLAT_CASES)/absent.txt; \
 	  table=$$?; \
-	  grep -E "ERROR|FAIL" $(FLAT_CASES)/absent.txt; \
-	  if [ $$status -eq 0 ] || [ $$table -eq 0 ]; then \
+	  grep -E "FAIL|missing" $(FLAT_CASES)/absent.txt; \
+	  if [ $$status -eq 0 ] || [ $$table -eq 0 ] || ! grep -q "parasitics/SS.spef is missing" $(FLAT_CASES)/absent.txt; then \
 	    echo "FAIL flat-timing-cases: absent slice parasitics were not refused"; exit 1; \
+	  fi
+	sed 's/u_write_ingress/u_write_absent/' $(FLAT_CASE_REFERENCE) > $(FLAT_CASES)/absent_pin.reference
+	( $(call flat_session,func,SS,$(FLAT_CASES)/absent_pin,$(FLAT_SLICE),$(FLAT_CASES)/absent_pin.reference) ) > $(FLAT_CASES)/absent_pin.txt 2>&1; \
+	  status=$$?; \
+	  grep -h "names no pin" $(FLAT_CASES)/absent_pin.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q "PORT_REFERENCE_CLK names no pin" $(FLAT_CASES)/absent_pin.txt; then \
+	    echo "FAIL flat-timing-cases: a reference register absent from the flat netlist was not refused"; exit 1; \
+	  fi
+	mkdir -p $(FLAT_CASES)/other/top/timing/func/SS
+	ln -s $(abspath $(FLAT_TOP))/layout $(abspath $(FLAT_TOP))/parasitics $(FLAT_CASES)/other/top
+	ln -s $(abspath tests/cases/flat_timing_other_reference.sdc) $(FLAT_CASES)/other/top/timing/func/SS/effective.sdc
+	( $(call flat_reference,func,SS,$(FLAT_CASES)/other,$(FLAT_CASES)/other/top) ) > $(FLAT_CASES)/other.txt 2>&1; \
+	  status=$$?; \
+	  grep -h "reference register of" $(FLAT_CASES)/other.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q "reference register of clk" $(FLAT_CASES)/other.txt; then \
+	    echo "FAIL flat-timing-cases: a reference register other than sign-off's was not refused"; exit 1; \
+	  fi
+	( $(call flat_log_check,tests/cases/flat_timing_not_found.log) ) > $(FLAT_CASES)/not_found.txt 2>&1; \
+	  status=$$?; \
+	  cat $(FLAT_CASES)/not_found.txt; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL flat-timing-cases: a constraint that names nothing was not refused"; exit 1; \
 	  fi
 	$(FLAT_MAKE) flat-timing-table FLAT_FIGURES=tests/cases/flat_timing_hold_miss.figures > $(FLAT_CASES)/hold_miss.txt; \
 	  status=$$?; \
@@ -132,6 +199,6 @@ flat-timing-cases:
 	  if [ $$status -eq 0 ] || ! grep -q "FAIL func FF: hold" $(FLAT_CASES)/hold_miss.txt; then \
 	    echo "FAIL flat-timing-cases: a hold miss at the fast corner was not refused"; exit 1; \
 	  fi
-	@echo "PASS flat-timing-cases: the three bad inputs were refused"
+	@echo "PASS flat-timing-cases: the six bad inputs were refused"
 
 .PHONY: flat-timing flat-timing-table flat-timing-inputs flat-timing-cases

@@ -1,56 +1,148 @@
-# one mode (SDC_MODE) and one corner (FLAT_CORNER) a session, because the
-# SDC's port budgets take the mean clock arrival of every corner it holds
+# one mode (SDC_MODE) and one corner (FLAT_CORNER) a session. FLAT_STEP is
+# reference, for the top alone, or flat, for both levels
 set corner $::env(FLAT_CORNER)
 if {$corner ni {SS FF TT}} {
   error "FLAT_CORNER is $corner, expected SS, FF or TT"
 }
 set mode $::env(SDC_MODE)
+set step $::env(FLAT_STEP)
 set out $::env(FLAT_OUT)
 set name ${mode}_$corner
 file mkdir $out
-file delete $out/$name.figures
+set started [clock seconds]
+proc elapsed {what} {
+  puts "flat timing: $what after [expr {[clock seconds] - $::started}] s"
+}
 set_thread_count $::env(FLAT_THREADS)
 
-# kit and SRAM libraries of the corner
+# each level as its sign-off run wrote it: the layout netlist and the
+# parasitics of this corner
+set top_netlist $::env(FLAT_TOP)/layout/final.v
+set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+set slice_netlist $::env(FLAT_SLICE)/layout/final.v
+set slice_spef $::env(FLAT_SLICE)/parasitics/$corner.spef
+set views $::env(FLAT_SLICE_VIEWS)
+set role [dict get {SS slow FF fast TT typical} $corner]
+if {$step eq "reference"} {
+  set inputs [list $top_netlist $top_spef $views/bisf_slice.lef $views/bisf_slice_$role.lib $::env(SDC)]
+} else {
+  set inputs [list $top_netlist $top_spef $slice_netlist $slice_spef $::env(SDC)]
+}
+foreach file $inputs {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "flat timing input $file is missing or empty"
+  }
+}
+
+# kit and SRAM libraries of the corner. the sequential cells are read as
+# sign-off prepared them, without the conditions on the falling arcs of the
+# clock gates: the kit's conditions stop the clock at every gate in shift
 set platform $::env(FLOW_HOME)/platforms/asap7
-set kit_libs {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib}
+set kit_libs {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 foreach vt {RVT LVT} {
   dict for {group release} $kit_libs {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
+  set sequential $::env(FLAT_KIT)$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {![file isfile $sequential]} {
+    error "flat timing input $sequential is missing"
+  }
+  read_liberty $sequential
 }
 set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_32x46}
 foreach master $sram_masters {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
+# reference registers of the port budgets: the top alone with the slice's
+# views, as its sign-off times it. the views' abstract marks the slices as
+# blocks, which at_mean_arrival then leaves out of the clock's registers
+if {$step eq "reference"} {
+  foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a
+      asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_SRAM_1x_220121a fakeram_256x64 fakeram7_64x256 fakeram_32x46} {
+    read_lef $platform/lef/$lef.lef
+  }
+  read_lef $views/bisf_slice.lef
+  read_liberty $views/bisf_slice_$role.lib
+  read_verilog $top_netlist
+  link_design bisf_top
+  read_spef $top_spef
+  array unset ::env PORT_REFERENCE_*
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+
+  set pins {}
+  foreach {clock words} [list clk $core ring_clk $ring] {
+    if {[lsearch -exact $words -reference_pin] < 0} {
+      error "the SDC took no reference register for $clock: $words"
+    }
+    dict set pins $clock [get_full_name [lindex $words end]]
+  }
+
+  # sign-off's own choice, where its timing of this mode and corner is at hand
+  set effective $::env(FLAT_TOP)/timing/$mode/$corner/effective.sdc
+  if {[file isfile $effective]} {
+    set chosen {}
+    set file [open $effective]
+    foreach text [split [read $file] \n] {
+      if {[regexp {get_clocks \{(\w+)\}\].* -reference_pin \[get_pins \{([^\}]*)\}\]} $text -> clock pin]} {
+        dict set chosen $clock $pin
+      }
+    }
+    close $file
+    dict for {clock pin} $pins {
+      if {![dict exists $chosen $clock] || [dict get $chosen $clock] ne $pin} {
+        error "reference register of $clock: $pin here, [dict get [dict merge [list $clock none] $chosen] $clock] in $effective"
+      }
+      puts "flat timing: reference of $clock is sign-off's, $pin"
+    }
+  }
+  set file [open $out/$name.reference w]
+  dict for {clock pin} $pins {
+    puts $file "$clock $pin"
+  }
+  close $file
+  elapsed "references written"
+  exit
+}
+
 # both levels, linked with the slice hierarchy kept so that each slice's
-# parasitics can be read under its instance. no LEF is read, so fill and tap
-# cells become empty boxes
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
+# parasitics can be read under its instance
+file delete $out/$name.figures
+read_verilog $slice_netlist
+read_verilog $top_netlist
 link_design -hier bisf_top
 set slices [get_cells -filter "ref_name == bisf_slice" *]
 if {![llength $slices]} {
-  error "no instance of bisf_slice in $::env(FLAT_TOP_NETLIST)"
+  error "no instance of bisf_slice in $top_netlist"
 }
 set slice_names [lmap slice $slices { get_full_name $slice }]
+foreach clock {CLK RING_CLK} {
+  if {![info exists ::env(PORT_REFERENCE_$clock)] || [llength [get_pins -quiet $::env(PORT_REFERENCE_$clock)]] != 1} {
+    error "PORT_REFERENCE_$clock names no pin of the flat netlist"
+  }
+}
 
 proc level {name} {
   set head [lindex [split $name /] 0]
   expr {$head in $::slice_names ? $head : "top"}
 }
 
-# parasitics before the constraints, so that the port budgets are taken
-# against the extracted clock trees
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $top_spef
 foreach slice $slice_names {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  read_spef -path $slice $slice_spef
 }
+elapsed "parasitics read"
 
-# constraints of the mode, behind the built trees
-set ::clock_tree_built 1
+# constraints of the mode, with the port budgets counted from the registers
+# that the top alone takes. the tree is not declared built, so
+# at_mean_arrival measures no arrivals, which the given registers replace
 read_sdc $::env(SDC)
+foreach {clock words} [list CLK $core RING_CLK $ring] {
+  if {[get_full_name [lindex $words end]] ne $::env(PORT_REFERENCE_$clock)} {
+    error "the SDC did not count its budgets from $::env(PORT_REFERENCE_$clock)"
+  }
+}
 set_propagated_clock [all_clocks]
 # the SRAM views are typical only. the slice's constraints give their delays
 # 10%, and the top's leave it out because the top holds no SRAM of its own
@@ -61,15 +153,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # annotation: every driver with a load must have parasitics. a driver with
 # no load, such as the unused carry of an adder, has no wire to extract
 proc loaded {pin} {
-  set edges [[lindex [$pin vertices] end] out_edge_iterator]
   set found 0
-  while {[$edges has_next]} {
-    if {[[$edges next] role] eq "wire"} {
+  set pins [[get_nets -of_objects $pin] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    set direction [sta::pin_direction $other]
+    if {[$other is_top_level_port] ? $direction eq "output" : [$other is_leaf] && $direction in {input bidirect}} {
       set found 1
       break
     }
   }
-  $edges finish
+  $pins finish
   return $found
 }
 
@@ -101,7 +195,11 @@ set worst_share 0.0
 dict for {part count} $missing {
   set share [expr {100.0 * $count / max(1, [dict get $nets $part])}]
   set worst_share [expr {max($worst_share, $share)}]
+  if {$share > $::env(FLAT_UNANNOTATED_MAX_PCT)} {
+    error [format "annotation: %d of the %d nets of %s without parasitics (%.1f%%)" $count [dict get $nets $part] $part $share]
+  }
 }
+elapsed "annotation checked"
 
 # the modes reach into the slices only through the top's case analysis, so
 # the slice inputs that it holds are listed
@@ -115,18 +213,6 @@ foreach pin [get_pins -of_objects $slices -filter "direction == input"] {
     if {$value in {0 1}} {
       lappend held "[get_full_name $pin]=$value"
     }
-  }
-}
-
-# clock arrival at the registers of each level, midway between early and
-# late; the SRAMs are no sinks of the trees
-set arrivals {}
-foreach clock [all_clocks] {
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
-    set part [expr {[level [get_full_name $pin]] eq "top" ? "top" : "slices"}]
-    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    dict lappend arrivals "[get_name $clock] $part" $time
   }
 }
 
@@ -156,14 +242,28 @@ foreach {side check} {max setup min hold} {
     $check [user_ns [worst_slack -$side]] $check [user_ns [total_negative_slack -$side]] \
     $check [sta::endpoint_violation_count $side]]
 }
+elapsed "timed"
+
+# clock arrival at the registers of each level, midway between early and
+# late; the SRAMs are no sinks of the trees
+set arrivals {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+    set part [expr {[level [get_full_name $pin]] eq "top" ? "top" : "slices"}]
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict lappend arrivals "[get_name $clock] $part" $time
+  }
+}
 
 # header of the report
 set report $out/$name.rpt
 set file [open $report w]
 puts $file "flat timing of bisf_top, mode $mode, corner $corner"
-puts $file "top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
-puts $file "slice: $::env(FLAT_SLICE_NETLIST), $::env(FLAT_SLICE_SPEF), read under [join $slice_names {, }]"
+puts $file "top: $top_netlist, $top_spef"
+puts $file "slice: $slice_netlist, $slice_spef, read under [join $slice_names {, }]"
 puts $file "constraints: $::env(SDC)"
+puts $file "port budgets from $::env(PORT_REFERENCE_CLK) (clk) and $::env(PORT_REFERENCE_RING_CLK) (ring_clk)"
 puts $file "\nloaded drivers without parasitics, against nets:"
 dict for {part count} $missing {
   puts $file [format "  %-10s %6d of %7d nets" $part $count [dict get $nets $part]]
@@ -174,7 +274,7 @@ foreach pin $held {
     puts $file "  $pin"
   }
 }
-puts $file "\nmean clock arrival at the registers (the port budgets count from the mean of both levels):"
+puts $file "\nmean clock arrival at the registers:"
 dict for {key times} $arrivals {
   puts $file [format "  %-16s %6d registers %7.1f ps" $key [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
@@ -195,6 +295,7 @@ foreach {side check} {max setup min hold} {
     report_checks -path_delay $side -from [get_property $end startpoint] -to [get_property $end endpoint] {*}$fields >> $report
   }
 }
+elapsed "worst paths reported"
 
 # worst paths by kind. a path between registers of both levels crosses the
 # slice boundary wherever it runs, so registers bound the search: two lists
@@ -248,6 +349,7 @@ dict for {kind searches} $kinds {
     report_checks -path_delay $side -from [get_property $found startpoint] -to [get_property $found endpoint] {*}$fields >> $report
     append line " ${kind}_${check}_ns=[ns [$found slack]]"
   }
+  elapsed "$kind searched"
 }
 
 # the figures are written last, so that a session that stops early leaves none
