@@ -374,6 +374,14 @@ what = "latch"
 names = ["scan_head_*", "scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while the clock is low, so that a chain's first flop or a change of clock edge takes the previous bit one phase late"
 
+# scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["scan_head_*"]
+modes = ["func", "bist"]
+reason = "outside shift scan_en holds every SI pin out of use, so the scan inputs pass no data into the chains; the constraints leave their setup out in func and bist and keep their hold"
+
 # register ring end
 [[crossing]]
 scheme = "synchroniser"
