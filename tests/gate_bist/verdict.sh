@@ -47,7 +47,8 @@ case "$kind" in
   stuck_unknown)
     [ "$status" -ne 0 ] || fail "the run passed"
     [ "$(grep -cE "^read data bit 17 held at x in .*u_slice_3\.u_way_5\.u_mem$" "$log")" -eq 1 ] || fail "the unknown bit was not placed in one macro"
-    grep -qE "^GATE BIST FAIL unknown ring_out_data [0-9a-fA-FxzXZ]{4} in cycle [0-9]+$" "$log" || fail "the unknown result was not caught"
+    # the unknown may first reach a valid or a field of a transfer, or the ring's read of BIST_RESULT
+    grep -qE "^GATE BIST FAIL unknown (ring_out_data [0-9a-fA-FxzXZ]{4}|ring_out_valid|valid output|credit output|[a-z_]+ field( of lane [01])?) in cycle [0-9]+$" "$log" || fail "the unknown result was not caught"
     ! grep -qx "BENCH PASS" "$log" || fail "BENCH PASS"
     echo "PASS gate-bist-cases: the unknown bit was caught"
     ;;
