@@ -64,9 +64,9 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
    * - 9
      - The miss latency table left out L0 and the slice grant register. Counted with both, and with the spine register that the far slices would need on the grant and commit paths, beat 0 leaves after 15 cycles.
      - serious
-     - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles.
+     - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles, and 12 with the write request port register (row 27).
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - latency passed (11 cycles); with a repeater at most 110 um apart on every spine bus and merge, every path between the top and the slices meets setup and hold in sign-off, and the top's one miss is the request input ``wreq_addr[41]`` into the ingress head by 7.9 ps (spine-19, ``runs/signoff_third.rst``); flat timing misses by 110 ps at the ports; open
+     - latency passed (12 cycles, bench at commit 92cfee9); with a repeater at most 110 um apart on every spine bus and merge, every path between the top and the slices meets setup and hold in sign-off (spine-19, ``runs/signoff_third.rst``, and the fourth sign-off, ``runs/signoff_fourth.rst``); flat timing: row 28
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
@@ -108,7 +108,7 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - lesser
      - Top share 700 ps, slice share about 240 ps, of which a registered port needs about 100 ps.
      - Placed timing, flat timing across both levels
-     - placed timing run (place-1, place-2); flat timing not run
+     - placed timing run (place-1, place-2); flat timing: row 28
    * - 17
      - The snooped-rate target had no round-trip condition, so a short round trip in the bench could pass it.
      - lesser
@@ -169,3 +169,39 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - The word becomes a U entry that matches every line of its set with all 16 hosts as sharers, and stays until the filter is initialized after a core reset.
      - ``+test=errors`` (double-bit error in a tag, then writes to other lines of the set)
      - passed (bench at commit d0a1aed and later)
+   * - 27
+     - The request input ``wreq_addr[41]`` reached the ingress head through the slice hash and its select mux behind the 500 ps input budget, and missed setup by 7.9 ps at SS (spine-19). A buffer swap would leave the path on the edge in the next layout, where runs differ by up to 45 ps.
+     - serious
+     - Every ``wreq_`` input is registered at the port and hashed in the next cycle. The miss latency rises from 11 to 12 cycles (14 allowed), and the 8 credits still carry one beat per cycle.
+     - sign-off slack of the top, ``+test=workload`` (``miss_latency_cycles``)
+     - passed: the path is gone; the top's sign-off meets setup by 12.0 ps and hold by 14.1 ps on spine-26 (``runs/signoff_fourth.rst``), and the bench measures 12 cycles (bench at commit 92cfee9)
+   * - 28
+     - Flat timing read the layout tool's SPEF and the slice's views, not what sign-off read, and missed setup by 110 ps at the ports where the top's sign-off missed by 7.9 ps.
+     - serious
+     - ``make flat-timing`` reads each level's sign-off netlist and parasitics, the slice's for each instance, and counts the port budgets from the register that the top alone takes as reference. The gap was taken apart path by path (``runs/flat_timing.rst``).
+     - ``make flat-timing`` in every mode at SS, FF and TT
+     - passed: ``make flat-timing`` on route-3 and spine-26 passes in all 9 sessions, hold +11 ps at FF (``runs/signoff_fourth.rst``, ``runs/flat_timing.rst``)
+   * - 29
+     - The clock between the levels was long and unshared: the top's registers hung from the port behind 25 delay buffers, so 5% derates applied to 0.6 to 0.7 ns on both sides, the delay buffers scaled with the corner, and hold took 1,257 buffers on the paths between the levels (``clock_levels`` 86.3 ps against 72.6, top skew 31.2 ps).
+     - serious
+     - The top's register trees hang from the trunk's second repeater with a return leg, the routed balance takes the mean of both corners, and the tree's skew is bounded at 20 ps (``runs/clock_plan.rst``).
+     - ``make check-clock``, ``make hold-classes``
+     - passed: ``clock_levels`` 55.8 ps against 73.4 ps allowed, top skew 27.3 ps; 5,608 hold buffers at the top, 29 of them between the levels (spine-26, ``runs/clock_plan.rst``)
+   * - 30
+     - The write rate was read at one seed. At seeds 2 to 5 the commit port's window gave 31.894 to 32.000 GB/s.
+     - serious
+     - A cycle trace found no lost commit slot while a slice held a ready commit. The slots are lost to the slices' readiness (payload SRAM port, set lock, snoop answers), and the unit never held back a credit. The figure is the sustained rate taken on ``wreq_`` at the lowest of five seeds, with the commit port's window rate beside it (``doc/verification.rst``, Rates over seeds).
+     - ``+test=workload`` at seeds 1 to 5
+     - passed: 32.000 GB/s on misses and snooped lines at every seed, no credit stall; commit window 31.886 to 32.000 (misses) and 31.471 to 32.000 (snooped) (bench at commit 92cfee9)
+   * - 31
+     - The RTL took host reads and writes at L0 in turn, while the plan put host reads first, so a test written from the specification failed the RTL and mutant 94 (slice 5's reset turn) survived.
+     - lesser
+     - The specification takes the RTL's turn, write first after a core reset, because a fixed order lets a stream of host reads hold back writes. The turn orders a read and a write of one line that are ready together.
+     - ``+test=bist`` (a write and a host read of one line meet at L0 in every slice after a BIST run, in both orders)
+     - passed: mutant 94 caught by ``+test=bist`` (``signoff run --only design,bench,mutants``, 26 of 30 and 17 of 20 in control)
+   * - 32
+     - The top's DRC reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto their M4 supply bars stand alone and break M4.W.3.
+     - lesser
+     - None in the design: a ``tool:`` row in ``signoff/pending``. ``make check-sram-bars`` stands in and fails on any marker that is not on an SRAM's bar.
+     - sign-off drc of the top, ``make check-sram-bars``
+     - open (``tool:`` row): 10,285 markers on spine-26, every one on an SRAM's M4 pin shape by ``make check-sram-bars`` (``runs/signoff_fourth.rst``)

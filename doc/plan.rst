@@ -429,7 +429,7 @@ At the west end about 1,600 signals run along the spine.
 
 The spine runs east to west on M4 (0.048 um pitch) and M6 (0.064 um pitch), 20.8 + 15.6 = 36.5 tracks per um. At an estimated 60% of them usable, about 22 per um, the buses need 1,607 / 22 = 73 um of the 80.8 um spine. The long buses use M6, about 360 ps over 700 um at SS (estimate). Each bus into the slices has a ``BUFx12f`` repeater in every slice column that it passes, at the place of its pins, and each row merge an OR gate and a repeater in every column. The chains stand in three bands across the spine: the south row's merges, the buses into the slices and the north row's merges. Routed, they take about 0.4 ps a micron of wire, and the far column's paths still miss by about 100 to 200 ps at SS (``runs/top_spine.rst``, ``runs/signoff_first.rst``).
 
-The clock runs from the west edge as a buffered trunk along the spine to each slice's clock pin, and the top's tree balances its own registers against the slice's clock insertion delay.
+The clock runs from the west edge as a buffered trunk along the spine to each slice's clock pin, with ``BUFx16f`` repeaters at most 150 um apart and a binary split over the four slice columns. At SS a trunk stage is mostly its buffer's own delay, so the trunk reaches the slice pins about 380 ps after the port and the slices' registers about 200 ps later. The top's register trees hang from the trunk's second repeater, about 150 ps from the port, with a return leg of trunk repeaters to their root. Launch and capture between the levels then share the trunk up to that repeater, and trunk stages, which scale with the corner as the slices' path does, make up most of the balance. A few delay buffers ahead of the top's trees finish it, on the routed database, against the mean of the slow and fast gaps. The top's registers and the slices' then lie within about 60 ps of each other at SS and FF (``runs/clock_plan.rst``).
 
 Power grid
 ----------

@@ -87,7 +87,7 @@ The figures ``miss_write_gbps`` and ``snoop_write_gbps`` are the sustained rate:
 
 The commit port's window rate falls short of 32 GB/s at some seeds, while the unit took every line at full rate. The commit port runs at exactly the offered rate, so a commit that becomes ready a cycle late leaves an empty slot that is never made up, and the stream's last commits leave that much later. A cycle trace of seeds 2 to 10 found 88 such slots and, in every one, no slice held a ready commit that was not granted. The late commits come from the slices: a slice whose payload SRAM is read by a commit cannot store new beats in that cycle, so it handles one line every four cycles while a run of lines falls into it; two lines of one set wait on the set lock; and a snooped line is ready when its last BIRsp arrives, which the snoop's place in L0 and the hosts' answers spread over 264 to 281 cycles. The loss is latency, not rate: the slots lost stay bounded, because no credit was ever held back.
 
-The rates below come from ``signoff run --only design,bench`` on the RTL with the write request port register (12-cycle miss latency), in the sign-off run of spine-24's RTL (41 s for all runs).
+The rates below come from ``signoff run --only design,bench`` on the RTL with the write request port register (12-cycle miss latency) at commit 92cfee9, 41 s for all runs.
 
 .. list-table::
    :header-rows: 1

@@ -166,5 +166,75 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 0 (router); 9,117 M4.W.3 on the SRAM bars in sign-off (``signoff_third.rst``)
      - 6,760
      - 38,711
+   * - spine-20
+     - top, the clock plan of ``clock_plan.rst`` on spine-19's netlist without the skew bound (commit 34f8e39 less ``cts_max_skew``), route-3's slice
+     - GDS
+     - -0.006 (flow)
+     - -0.006
+     - +0.011 (flow)
+     - not read
+     - 0 (router)
+     - 6,606
+     - 36,909
+   * - spine-21
+     - top, spine-20 with the tree's skew bounded at 20 ps (commit 34f8e39)
+     - GDS
+     - -0.000 (flow)
+     - 0.000
+     - +0.013 (flow)
+     - not read
+     - 0 (router)
+     - 6,682
+     - 37,632
+   * - spine-22
+     - top, the write request port register (commit 14113aa) and the slice views on sign-off's extraction, route-3's slice
+     - GDS
+     - -0.044 (OpenROAD's extraction, scan head latches into SI)
+     - -0.125
+     - +0.014 (flow)
+     - 1 edge after repair
+     - 0 (router)
+     - 6,542
+     - 37,510
+   * - spine-23
+     - top, spine-22 with the setup ECO's repair on sign-off's extraction and a first form of the ``scan_in`` exception
+     - GDS
+     - -0.033 (OpenROAD's extraction, scan head latches into SI)
+     - -0.074
+     - +0.014 (flow)
+     - 1 edge after repair
+     - 0 (router)
+     - 6,545
+     - 37,520
+   * - spine-24
+     - top, setup from ``scan_in`` left out outside shift (commit ed56f38)
+     - GDS
+     - -0.004 (sign-off, SS, ``birsp_valid[3]``)
+     - -0.004
+     - +0.014 (flow)
+     - 1 edge after repair
+     - 0 (router)
+     - 6,532
+     - 37,420
+   * - spine-25
+     - top, the setup ECO keeps 10 ps in hand (commit 7809d9f)
+     - GDS
+     - +0.011 (sign-off slack group, SS)
+     - 0.000
+     - +0.014 (sign-off)
+     - 1 edge after repair
+     - 0 (router)
+     - 6,531
+     - 37,422
+   * - spine-26
+     - top, in shift no hold from ``clk`` to the D pins of ``ring_clk`` scan flops (commit db722f0)
+     - GDS
+     - +0.012 (sign-off, SS)
+     - 0.000
+     - +0.014 (sign-off)
+     - 10 edges after repair
+     - 0 (router); 10,285 M4.W.3 on the SRAM bars in sign-off (``signoff_fourth.rst``)
+     - 6,530
+     - 37,331
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-19: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire, hold on sign-off's extraction, the clock trunk, the scan head latches, the port paths and the setup ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``signoff_third.rst`` (the third, of route-3, spine-15 and spine-19), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-3 and spine-19 (``make pictures``).
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-19: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire, hold on sign-off's extraction, the clock trunk, the scan head latches, the port paths and the setup ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``signoff_third.rst`` (the third, of route-3, spine-15 and spine-19), ``clock_plan.rst`` (spine-20 to spine-26: the clock between the levels), ``signoff_fourth.rst`` (the fourth full sign-off, of route-3 and spine-26, from a clean checkout), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-3 and spine-26, and ``bisf_unit.png``, the whole unit with the SRAMs inside the slices, drawn by ``flow/unit_picture.py`` from the same DEFs (``make pictures``).

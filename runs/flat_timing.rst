@@ -98,6 +98,43 @@ The layout tool reads an input budget as sign-off does. For an output budget it 
 
 At ``scan_out[7]`` the data arrives within 0.9 ps in both (1,052.2 ps through the slice's view, 1,051.3 ps flat). The path leaves the top's tree at the trunk, so the layout tool's credit is 19.1 ps only. The flat figures at the output ports therefore lie 17 to 68 ps below sign-off's reading.
 
+Spine-26
+--------
+
+Spine-26 is the layout of the fourth full sign-off (``runs/signoff_fourth.rst``): spine-24's flow with the setup ECO's 10 ps margin, and in shift no hold from ``clk`` to the D pins of ``ring_clk`` scan flops. Every scan flop of both levels is a ``SDFHx1`` whose SE is held at 1 in shift, so those D pins take no data there, while ``ring_clk`` reaches the slices 100 to 130 ps after ``clk``. ``make flat-timing``, run by ``make signoff`` on the sign-off folders of route-3 and spine-26, passes in all 9 sessions, with the top's reference registers read from a session of the top alone and checked against sign-off's effective constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - ``func``, ``bist``
+     - SS
+     - 0.000, no endpoint below
+     - +0.033
+   * - ``func``, ``bist``
+     - FF
+     - +0.185
+     - +0.011
+   * - ``func``, ``bist``
+     - TT
+     - +0.118
+     - +0.021
+   * - ``shift``
+     - SS
+     - +0.613
+     - +0.033
+   * - ``shift``
+     - FF
+     - +0.827
+     - +0.011
+   * - ``shift``
+     - TT
+     - +0.753
+     - +0.021
+
 Spine-24
 --------
 

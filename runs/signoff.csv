@@ -1,7 +1,7 @@
 name,figure,value
 bisf_slice,bench_bist_cycles,5155
 bisf_slice,bench_bist_macros_passed,88
-bisf_slice,bench_miss_latency_cycles,11
+bisf_slice,bench_miss_latency_cycles,12
 bisf_slice,bench_miss_write_gbps,32
 bisf_slice,bench_one_slice_write_gbps,16
 bisf_slice,bench_seq_write_gbps,32
@@ -16,30 +16,30 @@ bisf_slice,exceptions,11
 bisf_slice,hold_slack_ns,0.006148
 bisf_slice,max_delays_ns,1
 bisf_slice,period_ns,1
-bisf_slice,power_mw,62.5265
+bisf_slice,power_mw,62.4456
 bisf_slice,setup_slack_ns,0
 bisf_slice,synth_cells,42672
 bisf_slice,timed_endpoints,58845
 bisf_slice,wire_length_um,503421
 bisf_top,bench_bist_cycles,5155
 bisf_top,bench_bist_macros_passed,88
-bisf_top,bench_miss_latency_cycles,11
+bisf_top,bench_miss_latency_cycles,12
 bisf_top,bench_miss_write_gbps,32
 bisf_top,bench_one_slice_write_gbps,16
 bisf_top,bench_seq_write_gbps,32
 bisf_top,bench_snoop_round_trip_cycles,249
 bisf_top,bench_snoop_write_gbps,32
 bisf_top,bench_stride4k_write_gbps,32
-bisf_top,cell_area_um2,6759.78
+bisf_top,cell_area_um2,6529.84
 bisf_top,core_area_um2,297677
 bisf_top,die_area_um2,298715
-bisf_top,excepted_endpoints,542
-bisf_top,exceptions,16
-bisf_top,hold_slack_ns,0.001088
+bisf_top,excepted_endpoints,561
+bisf_top,exceptions,18
+bisf_top,hold_slack_ns,0.014077
 bisf_top,max_delays_ns,1
 bisf_top,period_ns,1
-bisf_top,power_mw,527.189
-bisf_top,setup_slack_ns,-0.007917
-bisf_top,synth_cells,10676
-bisf_top,timed_endpoints,42348
-bisf_top,wire_length_um,1.66207e+06
+bisf_top,power_mw,524.932
+bisf_top,setup_slack_ns,0.012017
+bisf_top,synth_cells,11439
+bisf_top,timed_endpoints,44510
+bisf_top,wire_length_um,1.58358e+06
