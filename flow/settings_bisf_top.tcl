@@ -146,6 +146,11 @@ set routed_hold_margin 5
 # read spine-24's birsp_valid[3] port path 4.2 ps short where this stage's
 # reading of the same extraction met it
 set routed_setup_margin 10
+# slew the routed ECO keeps in hand (percent of the limit), and the ports
+# that every mode holds constant (0 in func and bist, 1 in shift), whose
+# nets the timer gives no slew
+set routed_slew_margin 10
+set mode_constant_ports {scan_en test_mode}
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -76,7 +76,7 @@ $(TOP)/5_6_setup.odb: $(TOP)/5_5_hold_shift.odb $(TOP)/5_5_hold_shift.rcx.spef f
 	$(call top_rcx,$(TOP)/5_6_setup_routed)
 	$(call run_stage,top_hold_check,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_6_setup_routed.rcx.spef CHECK_IN=5_6_setup_routed,top_hold_check_func)
 	$(call run_stage,top_hold_check,$(TOP),$(TOP_BACKEND_ENV) SDC_MODE=shift RCX_SPEF=$(TOP)/5_6_setup_routed.rcx.spef CHECK_IN=5_6_setup_routed,top_hold_check_shift)
-	grep -h "hold of" $(TOP)/top_hold_check_func.log $(TOP)/top_hold_check_shift.log
+	grep -h "hold of\|slew of" $(TOP)/top_hold_check_func.log $(TOP)/top_hold_check_shift.log
 	cp $(TOP)/5_6_setup_routed.odb $@
 
 # routed database, netlist and DEF, and the GDS merged with the kit's cells

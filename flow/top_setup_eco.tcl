@@ -7,8 +7,9 @@
 # hold buffer on the worst path of an endpoint that misses setup at SS is
 # taken out where every path through it keeps routed_hold_margin of hold at
 # SS and FF without it, one buffer at a time, on sign-off's extraction of
-# the stage before (RCX_SPEF). this session times func; flow/top.mk checks
-# hold in shift on the result
+# the stage before (RCX_SPEF), then slew and setup are repaired. this
+# session times func; flow/top.mk checks hold in func and shift and slew on
+# the result
 source flow/load.tcl
 set results $::env(RESULTS)
 set_thread_count 8
@@ -84,6 +85,22 @@ while {1} {
   lappend removed $name
 }
 puts "hold buffers taken out: [llength $removed] ([join $removed {, }])"
+
+# slew and capacitance on every net, those that the mode holds constant as
+# well: sign-off judges their slew, while the timer gives a constant none.
+# on spine-26 test_mode's inverter drove 140 um to two OA222 cells at
+# 0.355 ns (limit 0.32) unseen by every repair. the repair runs with the
+# ports' constants lifted, which are then set again
+if {$::env(SDC_MODE) ne "func"} {
+  error "the setup ECO times func, not $::env(SDC_MODE)"
+}
+foreach port $mode_constant_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $routed_slew_margin
+foreach port $mode_constant_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # what still misses setup on sign-off's extraction, or meets it by less than
 # the margin, is sized and buffered by the repair; the flow's own extraction
