@@ -90,6 +90,8 @@ var
   older: array [Tracker] of array [Tracker] of boolean;
   arrived: array [Line] of Offset;
   lock: Tracker;
+  -- the read queue has the turn at L0
+  readTurn: boolean;
   stage0: Stage;
   stage1: Stage;
   stage2: Stage;
@@ -113,6 +115,16 @@ end;
 function OnLine(t: Tracker; l: Line): boolean;
 begin
   return Active(t) & tracker[t].line = l;
+end;
+
+function Taken(t: Tracker): boolean;
+begin
+  return Active(t) & tracker[t].passed;
+end;
+
+function Queued(t: Tracker): boolean;
+begin
+  return Active(t) & !tracker[t].passed;
 end;
 
 function InProgress(t: Tracker): boolean;
@@ -216,20 +228,25 @@ begin
     if OnLine(u, l) & u != t then
       if IsWrite(u) then
         assert tracker[u].value > 1 "two writes carry one position";
-      else
+        tracker[u].value := tracker[u].value - 1;
+      elsif tracker[u].passed then
+        -- a read still in its queue will follow this write
         assert tracker[u].value > 0 "write commits ahead of an earlier host read";
+        tracker[u].value := tracker[u].value - 1;
       end;
-      tracker[u].value := tracker[u].value - 1;
     end;
   end;
   arrived[l] := arrived[l] - 1;
   tracker[t].phase := WriteDone;
 end;
 
+-- a tracker allocated at arrival stands for its queue entry and is ordered only
+-- within its own queue until it passes L0
+
 procedure Allocate(t: Tracker; l: Line);
 begin
   for u: Tracker do
-    older[u][t] := Active(u);
+    older[u][t] := Taken(u) | (Queued(u) & IsWrite(u) = IsWrite(t));
     older[t][u] := false;
   end;
   tracker[t].phase := Ready;
@@ -274,10 +291,45 @@ begin
   end;
 end;
 
--- L0: one operation per cycle, updates first, then host reads, then the oldest write
+function QueueHead(t: Tracker): boolean;
+begin
+  return Queued(t) & !exists u: Tracker do Queued(u) & older[u][t] end;
+end;
+
+-- first pass: the request leaves its queue and takes its place in the arrival order
+
+procedure Pass(t: Tracker);
+var count: Offset;
+begin
+  if tracker[t].passed then
+    return;
+  end;
+  for u: Tracker do
+    if u != t then
+      older[u][t] := Taken(u);
+      older[t][u] := Queued(u);
+    end;
+  end;
+  if !IsWrite(t) then
+    count := 0;
+    for u: Tracker do
+      if IsWrite(u) & Taken(u) & tracker[u].line = tracker[t].line & tracker[u].phase != WriteDone then
+        count := count + 1;
+      end;
+    end;
+    tracker[t].value := count;
+  end;
+  readTurn := IsWrite(t);
+  tracker[t].passed := true;
+end;
+
+-- L0: one operation per cycle, updates first, then woken requests by lowest
+-- index, then the heads of the read and write queues in turn
 
 procedure StageL0(var next: Stage);
 var chosen: Tracker;
+    readHead: Tracker;
+    writeHead: Tracker;
     found: boolean;
     p: Tracker;
     l: Line;
@@ -290,19 +342,31 @@ begin
     end;
   end;
   for t: Tracker do
-    if isundefined(chosen) & !IsWrite(t) & tracker[t].phase = Ready then
+    if isundefined(chosen) & tracker[t].phase = Ready & tracker[t].passed then
       chosen := t;
     end;
   end;
-  for t: Tracker do
-    if isundefined(chosen) & IsWrite(t) & tracker[t].phase = Ready then
-      if !exists u: Tracker do IsWrite(u) & tracker[u].phase = Ready & older[u][t] end then
-        chosen := t;
+
+  -- queue heads in turn
+  if isundefined(chosen) then
+    undefine readHead;
+    undefine writeHead;
+    for t: Tracker do
+      if QueueHead(t) then
+        if IsWrite(t) then
+          writeHead := t;
+        else
+          readHead := t;
+        end;
       end;
     end;
-  end;
-  if isundefined(chosen) then
-    return;
+    if !isundefined(readHead) & (readTurn | isundefined(writeHead)) then
+      chosen := readHead;
+    elsif !isundefined(writeHead) then
+      chosen := writeHead;
+    else
+      return;
+    end;
   end;
 
   if tracker[chosen].phase = UpdateReady then
@@ -325,9 +389,9 @@ begin
   if PredecessorChain then
     found := false;
     for u: Tracker do
-      if u != chosen & OnLine(u, l) & (older[u][chosen] | !PredecessorEarlierOnly) then
+      if u != chosen & OnLine(u, l) & Taken(u) & (older[u][chosen] | !PredecessorEarlierOnly) then
         if !exists v: Tracker do
-             v != chosen & v != u & OnLine(v, l)
+             v != chosen & v != u & OnLine(v, l) & Taken(v)
              & (older[v][chosen] | !PredecessorEarlierOnly) & older[u][v]
            end then
           p := u;
@@ -336,14 +400,14 @@ begin
       end;
     end;
     if found then
-      tracker[chosen].passed := true;
+      Pass(chosen);
       tracker[chosen].pred := p;
       tracker[chosen].phase := WaitPred;
       return;
     end;
   else
     if exists u: Tracker do u != chosen & OnLine(u, l) & InProgress(u) end then
-      tracker[chosen].passed := true;
+      Pass(chosen);
       tracker[chosen].phase := WaitLine;
       return;
     end;
@@ -357,7 +421,7 @@ begin
       end;
     end;
     if !isundefined(tracker[chosen].waitOn) then
-      tracker[chosen].passed := true;
+      Pass(chosen);
       tracker[chosen].phase := WaitVictim;
       return;
     end;
@@ -368,7 +432,7 @@ begin
     return;
   end;
 
-  tracker[chosen].passed := true;
+  Pass(chosen);
   tracker[chosen].phase := Lookup;
   if SetLock then lock := chosen; end;
   next.valid := true;
@@ -542,6 +606,7 @@ begin
     arrived[l] := 0;
   end;
   undefine lock;
+  readTurn := false;
   ClearStage(stage0);
   ClearStage(stage1);
   ClearStage(stage2);
@@ -605,14 +670,20 @@ end;
 
 ruleset h: Host; l: Line; own: boolean do
   rule "host read arrives"
-    !reading[h] & !Active(WriteTrackers)
+    !reading[h] & exists t: Tracker do !IsWrite(t) & !Active(t) end
     & ((own & cache[h][l] != CacheE) | (!own & cache[h][l] = CacheI))
   ==>
+  var chosen: Tracker;
   begin
-    Allocate(WriteTrackers, l);
-    tracker[WriteTrackers].value := arrived[l];
-    tracker[WriteTrackers].host := h;
-    tracker[WriteTrackers].own := own;
+    undefine chosen;
+    for t: Tracker do
+      if !IsWrite(t) & !Active(t) & isundefined(chosen) then
+        chosen := t;
+      end;
+    end;
+    Allocate(chosen, l);
+    tracker[chosen].host := h;
+    tracker[chosen].own := own;
     reading[h] := true;
   end;
 end;
@@ -660,13 +731,15 @@ ruleset t: Tracker do
   end;
 end;
 
-rule "read completion granted"
-  tracker[WriteTrackers].phase = CompleteReady
-==>
-begin
-  assert tracker[WriteTrackers].value = 0 "host read misses an earlier write or sees a later one";
-  Send(tracker[WriteTrackers].host, Tracked, tracker[WriteTrackers].line, WriteTrackers);
-  Release(WriteTrackers);
+ruleset t: Tracker do
+  rule "read completion granted"
+    !IsWrite(t) & tracker[t].phase = CompleteReady
+  ==>
+  begin
+    assert tracker[t].value = 0 "host read misses an earlier write or sees a later one";
+    Send(tracker[t].host, Tracked, tracker[t].line, t);
+    Release(t);
+  end;
 end;
 
 -- hosts, served in order per host
