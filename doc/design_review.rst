@@ -66,7 +66,7 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - No spine register, spine buses on M6, a 700 ps top share of every slice port path, 11 cycles, and 12 with the write request port register (row 27).
      - ``+test=workload`` (``miss_latency_cycles`` at most 14), placed timing of the spine paths at SS
-     - latency passed (12 cycles, bench at commit 92cfee9); with a repeater at most 110 um apart on every spine bus and merge, every path between the top and the slices meets setup and hold in sign-off (spine-19, ``runs/signoff_third.rst``, and the fourth sign-off, ``runs/signoff_fourth.rst``); flat timing: row 28
+     - latency passed (12 cycles, bench at commit 92cfee9); with a repeater at most 110 um apart on every spine bus and merge, every path between the top and the slices meets setup and hold in sign-off (spine-19, ``runs/signoff_third.rst``, the fourth and the fifth sign-off, ``runs/signoff_fourth.rst``, ``runs/signoff_fifth.rst``); flat timing: row 28
    * - 10
      - The split of the 3% drop limit gave the top too little. The way row alone draws about 2.3 W/mm2, and a single source point per bump leaves the top grid above its share.
      - serious
@@ -174,19 +174,19 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - Every ``wreq_`` input is registered at the port and hashed in the next cycle. The miss latency rises from 11 to 12 cycles (14 allowed), and the 8 credits still carry one beat per cycle.
      - sign-off slack of the top, ``+test=workload`` (``miss_latency_cycles``)
-     - passed: the path is gone; the top's sign-off meets setup by 12.0 ps and hold by 14.1 ps on spine-26 (``runs/signoff_fourth.rst``), and the bench measures 12 cycles (bench at commit 92cfee9)
+     - passed: the path is gone; the top's sign-off meets setup by 12.0 ps and hold by 14.1 ps on spine-26 and spine-27 (``runs/signoff_fourth.rst``, ``runs/signoff_fifth.rst``), and the bench measures 12 cycles (bench at commit 92cfee9)
    * - 28
      - Flat timing read the layout tool's SPEF and the slice's views, not what sign-off read, and missed setup by 110 ps at the ports where the top's sign-off missed by 7.9 ps.
      - serious
      - ``make flat-timing`` reads each level's sign-off netlist and parasitics, the slice's for each instance, and counts the port budgets from the register that the top alone takes as reference. The gap was taken apart path by path (``runs/flat_timing.rst``).
      - ``make flat-timing`` in every mode at SS, FF and TT
-     - passed: ``make flat-timing`` on route-3 and spine-26 passes in all 9 sessions, hold +11 ps at FF (``runs/signoff_fourth.rst``, ``runs/flat_timing.rst``)
+     - passed: ``make flat-timing`` on route-3 and spine-26, and again on spine-27, passes in all 9 sessions, hold +11 ps at FF (``runs/signoff_fourth.rst``, ``runs/signoff_fifth.rst``, ``runs/flat_timing.rst``)
    * - 29
      - The clock between the levels was long and unshared: the top's registers hung from the port behind 25 delay buffers, so 5% derates applied to 0.6 to 0.7 ns on both sides, the delay buffers scaled with the corner, and hold took 1,257 buffers on the paths between the levels (``clock_levels`` 86.3 ps against 72.6, top skew 31.2 ps).
      - serious
      - The top's register trees hang from the trunk's second repeater with a return leg, the routed balance takes the mean of both corners, and the tree's skew is bounded at 20 ps (``runs/clock_plan.rst``).
      - ``make check-clock``, ``make hold-classes``
-     - passed: ``clock_levels`` 55.8 ps against 73.4 ps allowed, top skew 27.3 ps; 5,608 hold buffers at the top, 29 of them between the levels (spine-26, ``runs/clock_plan.rst``)
+     - passed: ``clock_levels`` 55.8 ps against 73.4 ps allowed, top skew 27.3 ps; 5,608 hold buffers at the top, 29 of them between the levels (spine-26, ``runs/clock_plan.rst``); the same clock figures on spine-27 in the fifth sign-off
    * - 30
      - The write rate was read at one seed. At seeds 2 to 5 the commit port's window gave 31.894 to 32.000 GB/s.
      - serious
@@ -204,4 +204,4 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - lesser
      - None in the design: a ``tool:`` row in ``signoff/pending``. ``make check-sram-bars`` stands in and fails on any marker that is not on an SRAM's bar.
      - sign-off drc of the top, ``make check-sram-bars``
-     - open (``tool:`` row): 10,285 markers on spine-26, every one on an SRAM's M4 pin shape by ``make check-sram-bars`` (``runs/signoff_fourth.rst``)
+     - open (``tool:`` row): 10,285 markers on spine-26 and on spine-27, every one on an SRAM's M4 pin shape by ``make check-sram-bars`` (``runs/signoff_fourth.rst``, ``runs/signoff_fifth.rst``)

@@ -3,7 +3,7 @@ Integration notes
 
 ``bisf_top`` is delivered as one hard block of 815.292 x 366.39 um that contains eight instances of the hard block ``bisf_slice`` (185.814 x 143.1 um). Every external signal port of ``bisf_top`` is on its west edge, and the core clock pin ``clk`` is at the middle of that edge. Signals use M2 to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are specified in the interface specification, and the floorplan and its derivation in the design plan.
 
-The unit is not signed off. The slice passes sign-off. The top's last full run failed on slew at three pins and on a crossing entry that was added after it, and its DRC item stays open (see Open items). The figures in this document come from the slice layout route-3 (flow of commit 41fc9bb) and the top layout spine-26 (flow of commit db722f0), as recorded in ``runs/signoff_fourth.rst``. Each table names the runs that it comes from.
+This is release 1.0 (commit b203c59). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-3 (flow of commit 41fc9bb) and the top layout spine-27 (flow of commit 2f8a778), as recorded in ``runs/signoff_fifth.rst``. Each table names the runs that it comes from.
 
 Hand-off views
 --------------
@@ -37,7 +37,7 @@ Hand-off views
 
 Each Liberty model is written in a session with only its corner loaded, from the level's constraints without driving cells and on the parasitics above. The setup and hold arcs at the inputs contain the level's own OCV (5%, and 10% on the SRAMs), since a user derates no check. The clock-to-output arcs and the clock tree arcs are nominal, and a user applies its own OCV to them as to any cell. The wire from an output's last cell to its pin is given as the output pin's capacitance, and a timer adds it to the load outside. The models are written in ``func``. Their arcs from ``scan_in`` pass through the transparent head latches of the chains. The top's model also holds the paths of its reset ports that the unit's constraints treat as exceptions. The combinational arcs from ``rst_n`` to ``wreq_credit``, ``hrd_credit`` and ``birsp_credit`` and from ``ring_rst_n`` to ``ring_out_valid`` are false paths there, and a chip must declare them false too. The setup and hold arcs of both resets stand for paths that the constraints bound by a maximum delay of 1 ns to the reset synchronizers.
 
-The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-3 and spine-26 in the fourth sign-off, and ``make check-views`` and ``make equiv-views`` passed on them. ``make views`` on two cores took 3 minutes 16 seconds for both levels.
+The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-3 and spine-27 in the fifth sign-off, and ``make check-views`` and ``make equiv-views`` passed on them. ``make views`` on two cores took 3 minutes 16 seconds for both levels.
 
 View checks
 -----------
@@ -63,9 +63,9 @@ Sign-off does not judge a block's views against its layout, so the project check
      - The equivalence checker proves the synthesized netlist equal to the RTL and the routed netlist equal to the synthesized one, for each level, as for the placed netlist in continuous integration. Fill and tap cells are ignored. The scan connections are not compared (``scan_out`` is removed, and at the top the slices' ``scan_in`` pins are held low), and the scan shift runs cover them.
      - the routed slice netlist with its first AND2 turned into an OR2 (exit 1 after 15 s)
 
-The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few loads, and a timer interpolates linearly between them. On route-3 and spine-26 this put the arcs up to 1.45 ps from the layout, and the setup and hold arcs within 0.2 ps. A view written on the layout tool's own extraction, which the flow used before this revision, was up to 10 ps off, and a view of the wrong corner 237 ps. The inputs whose paths pass a transparent latch (``scan_in``, into its head latch) and those whose paths the constraints bound by an exception (``rst_n`` and ``ring_rst_n`` at the top) are listed and not compared, because the session's path search ends at the latch or the exception.
+The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few loads, and a timer interpolates linearly between them. On route-3 and spine-27 this put the arcs up to 1.44 ps from the layout, and the setup and hold arcs within 0.2 ps. A view written on the layout tool's own extraction, which the flow used before this revision, was up to 10 ps off, and a view of the wrong corner 237 ps. The inputs whose paths pass a transparent latch (``scan_in``, into its head latch) and those whose paths the constraints bound by an exception (``rst_n`` and ``ring_rst_n`` at the top) are listed and not compared, because the session's path search ends at the latch or the exception.
 
-.. list-table:: View checks on route-3 and spine-26
+.. list-table:: View checks on route-3 and spine-27 (fifth sign-off)
    :header-rows: 1
 
    * - Check
@@ -76,13 +76,13 @@ The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few lo
      - pass: 1,111 pins, 1,109 signal pins on the west edge, 555 on M4 and 554 on M6, supply pins on M7 and M9; obstructions on M1 to M9
    * - Liberty, SS, FF, TT
      - pass: 4,092 arcs each, largest difference 1.34, 0.50 and 0.57 ps
-     - pass: 4,396 arcs each, largest difference 1.27, 1.15 and 1.45 ps
+     - pass: 4,396 arcs each, largest difference 1.27, 1.15 and 1.44 ps
    * - SPEF, SS, FF, TT
      - pass: 4,202,538 lines equal to sign-off's
-     - pass: 4,676,737 lines equal to sign-off's
+     - pass: 4,534,981 lines equal to sign-off's
    * - Equivalence of the routed netlist
-     - pass: 21 s for the synthesized netlist against the RTL, 14 s for the routed against the synthesized
-     - pass: 5 s and 10 s, with the slice as a box compared at its pins
+     - pass: 13 s for the synthesized netlist against the RTL, 8 s for the routed against the synthesized
+     - pass: 3 s and 4 s, with the slice as a box compared at its pins
 
 ``make check-views`` took 71 seconds on two cores with the bad inputs, and ``make equiv-views`` about a minute on two threads. The GDS is not checked here, because sign-off's DRC and LVS read it, and the SDC files are not checked beyond the timing session, which reads the committed constraints.
 
@@ -163,13 +163,13 @@ Clocking
      - spine edge, position 999, 179.868 um, M5
      - From the top's ring clock trunk
 
-The top's clock runs from its pin as a buffered trunk along the spine, with a repeater at most 150 um apart, to the clock pin of each slice. The top's own registers hang from trees fed from the trunk's second repeater through a return leg, so that the levels share the trunk up to it, and a few delay buffers balance them against the slices' insertion delay, which the top's flow reads from the slice's Liberty model, at the mean of the slow and fast corners. The table gives the insertion delay of each level from its clock pin. The least and most are the view's clock tree arcs at zero slew, which are nominal. The mean at the port registers and the spread of the port registers are sign-off's, with 5% OCV. The table is generated by ``make integration-tables`` from the hand-off views and the sign-off reports of route-3 and spine-26.
+The top's clock runs from its pin as a buffered trunk along the spine, with a repeater at most 150 um apart, to the clock pin of each slice. The top's own registers hang from trees fed from the trunk's second repeater through a return leg, so that the levels share the trunk up to it, and a few delay buffers balance them against the slices' insertion delay, which the top's flow reads from the slice's Liberty model, at the mean of the slow and fast corners. The table gives the insertion delay of each level from its clock pin. The least and most are the view's clock tree arcs at zero slew, which are nominal. The mean at the port registers and the spread of the port registers are sign-off's, with 5% OCV. The table is generated by ``make integration-tables`` from the hand-off views and the sign-off reports of route-3 and spine-27.
 
 .. include:: integration_figures.rst
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The slice's registers spread over 16.8 ps at SS (sign-off's ``clock_skew_ns`` of route-3). Between the levels, ``make check-clock`` on spine-26 gives the top's registers on ``clk`` a spread of 27.3 ps at FF against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 55.8 ps at SS against the 73.4 ps that the port budgets leave for it (``runs/clock_plan.rst``).
+The slice's registers spread over 16.8 ps at SS (sign-off's ``clock_skew_ns`` of route-3). Between the levels, ``make check-clock`` on spine-27 gives the top's registers on ``clk`` a spread of 27.3 ps at FF against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 55.8 ps at SS against the 73.4 ps that the port budgets leave for it (``runs/clock_plan.rst``).
 
 A chip's clock tree must treat each clock pin of ``bisf_top`` as a sink whose insertion delay is the mean arrival at the port registers in the table (650.1 ps for ``clk`` at SS), because the budgets at the west edge count from that arrival. Sign-off timed every input of the unit, the clock pins included, as driven by a ``BUFx4_ASAP7_75t_R``. ``ring_clk`` is asynchronous to ``clk`` in ``func`` and ``bist``, and the unit crosses between them only through its own synchronizers and handshakes. In ``shift`` both clocks run at 100 MHz and were timed together from one tester edge at the unit's pins, so a chip that delivers them with different delays must time the shift with that difference.
 
@@ -218,7 +218,7 @@ The specification's static drop limit of 3% per rail is shared between the level
    :start-after: .. begin drop
    :end-before: .. end drop
 
-The analysis assumes 2 mW for each way SRAM (256x64), 4 mW for the payload SRAM (64x256) and 1 mW for each tracker SRAM (32x46), which is 22 mW a slice and 176 mW for the 88 macros (``[power.macro_mw]`` of ``signoff/bisf_slice.limits.toml``). The top's analysis counts each slice at 62.8 mW, the power of the route-2 sign-off (``[power.macro_mw]`` of ``signoff/bisf_top.toml``), where route-3's sign-off gives 62.5 mW. The unit draws 524.9 mW in the testbench's workload on spine-26. These power figures rest on the SRAMs' typical-only views and are estimates.
+The analysis assumes 2 mW for each way SRAM (256x64), 4 mW for the payload SRAM (64x256) and 1 mW for each tracker SRAM (32x46), which is 22 mW a slice and 176 mW for the 88 macros (``[power.macro_mw]`` of ``signoff/bisf_slice.limits.toml``). The top's analysis counts each slice at 62.8 mW, the power of the route-2 sign-off (``[power.macro_mw]`` of ``signoff/bisf_top.toml``), where route-3's sign-off gives 62.5 mW. The unit draws 524.9 mW in the testbench's workload on spine-27. These power figures rest on the SRAMs' typical-only views and are estimates.
 
 Scan and memory BIST
 --------------------
@@ -229,14 +229,14 @@ Each slice has eight chains and the top eight segments of its own. Top chain ``k
    :start-after: .. begin scan
    :end-before: .. end scan
 
-The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-3 and of the whole unit on spine-26, and both pass (``runs/signoff_fourth.rst``).
+The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-3 and of the whole unit on spine-27, and both pass (``runs/signoff_fifth.rst``).
 
-A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,158 cycles to its last compare by the design plan's count and 5,416 cycles until the slices reopen, against the specification's 20,000. The testbench measures 5,155 cycles from the request (``runs/signoff.csv``), and the gate-level BIST run on route-3 and spine-26 reports a pass for all 88 macros. A core reset aborts a run.
+A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,158 cycles to its last compare by the design plan's count and 5,416 cycles until the slices reopen, against the specification's 20,000. The testbench measures 5,155 cycles from the request (``runs/signoff.csv``), and the gate-level BIST run on route-3 and spine-27 reports a pass for all 88 macros. A core reset aborts a run.
 
 Open items
 ----------
 
-The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto the SRAMs' 0.096 um M4 supply bars stand alone and break M4.W.3 (10,285 markers in the 607 windows drawn on spine-26). The slice's own run, which reads the SRAMs' pins, passes. ``make check-sram-bars`` stands in for the top's DRC: every marker must lie on an SRAM's M4 pin shape, placed as the GDS places the SRAM, and on spine-26 every one does. The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034, and ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no devices.
+The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto the SRAMs' 0.096 um M4 supply bars stand alone and break M4.W.3 (10,285 markers in the 607 windows drawn on spine-27). The slice's own run, which reads the SRAMs' pins, passes. ``make check-sram-bars`` stands in for the top's DRC: every marker must lie on an SRAM's M4 pin shape, placed as the GDS places the SRAM, and on spine-27 every one does. The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034, and ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no devices.
 
 ``signoff/pending`` lists every other open item with its figure:
 
@@ -244,9 +244,7 @@ The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs
    :header-rows: 1
 
    * - Item
-     - Figure on route-3 and spine-26
-   * - ``bisf_top:electrical``
-     - Slew at SS over the 0.32 ns limit at 3 pins in every mode (0.355 ns at worst), on a net where an ``INVx1`` drives about 140 um of wire after the routed setup ECO took hold buffers out of it.
+     - Figure on route-3 and spine-27
    * - ``bisf_top:drc``
      - The DRC on abstract SRAMs above, a fault of the sign-off tool.
 

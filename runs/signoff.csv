@@ -30,7 +30,7 @@ bisf_top,bench_seq_write_gbps,32
 bisf_top,bench_snoop_round_trip_cycles,249
 bisf_top,bench_snoop_write_gbps,32
 bisf_top,bench_stride4k_write_gbps,32
-bisf_top,cell_area_um2,6529.84
+bisf_top,cell_area_um2,6530.28
 bisf_top,core_area_um2,297677
 bisf_top,die_area_um2,298715
 bisf_top,excepted_endpoints,561
@@ -38,8 +38,8 @@ bisf_top,exceptions,18
 bisf_top,hold_slack_ns,0.014077
 bisf_top,max_delays_ns,1
 bisf_top,period_ns,1
-bisf_top,power_mw,524.932
-bisf_top,setup_slack_ns,0.012017
+bisf_top,power_mw,524.933
+bisf_top,setup_slack_ns,0.012018
 bisf_top,synth_cells,11439
 bisf_top,timed_endpoints,44510
-bisf_top,wire_length_um,1.58358e+06
+bisf_top,wire_length_um,1.58362e+06

@@ -17,7 +17,7 @@ Top: ``SIGNOFF FAIL bisf_top`` (24 passed; failed: crossings, electrical; open: 
    * - crossings
      - fail (11 of 13): ``scan_in`` into the scan head latches in ``func`` and ``bist`` had no ``[[crossing]]`` entry, because setup from ``scan_in`` is left out outside shift and the check then takes the input as asynchronous. The entry (scheme ``static``, commit 4293301) was added after the run, and ``signoff run --only crossings`` on the same layout with it passes
    * - electrical
-     - fail (16 of 19): slew at SS over the 0.32 ns limit at 3 pins in every mode, the worst ``_15244_/A1`` at 0.355 ns: an ``INVx1`` drives 21 fF of wire over about 140 um to two OA222 gates. The setup ECO took out hold buffers on that net and no slew repair followed (``signoff/pending``)
+     - fail (16 of 19): slew at SS over the 0.32 ns limit at 3 pins in every mode, the worst ``_15244_/A1`` at 0.355 ns: an ``INVx1`` drives 21 fF of wire over about 140 um to two OA222 gates. The cause first given here, hold buffers taken out by the setup ECO, was wrong: the net is behind ``test_mode``, which every mode holds constant, and it had this shape from placement on (``runs/signoff_fifth.rst``)
    * - clocks
      - pass (24 of 24): port skew 51.9 ps at the port registers, clock slew 29.1 ps
    * - ir
