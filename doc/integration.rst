@@ -238,7 +238,7 @@ Open items
 
 The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto the SRAMs' 0.096 um M4 supply bars stand alone and break M4.W.3 (10,285 markers in the 607 windows drawn on spine-27). The slice's own run, which reads the SRAMs' pins, passes. ``make check-sram-bars`` stands in for the top's DRC: every marker must lie on an SRAM's M4 pin shape, placed as the GDS places the SRAM, and on spine-27 every one does. The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034, and ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no devices.
 
-``signoff/pending`` lists every other open item with its figure:
+Under ``signoff run --release``, which allows nothing open, this item fails the top's run, and every other check passes (``runs/signoff_fifth.rst``). ``signoff/pending`` lists every open item with its figure:
 
 .. list-table::
    :header-rows: 1

@@ -129,3 +129,5 @@ Release runs
 ------------
 
 ``signoff run signoff/bisf_slice.toml --release`` on the same build gave ``SIGNOFF PASS bisf_slice`` with 28 passed (record included).
+
+``signoff run signoff/bisf_top.toml --release`` on the same build gave ``SIGNOFF FAIL bisf_top (not signed off): 27 passed; failed: drc``. The release run allows no open item, so the drc item of the ``tool:`` row fails there, with the same 10,285 M4.W.3 markers in the same 607 windows. Every other check passed, and the release run opened nothing beyond ``signoff/pending``.
