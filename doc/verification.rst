@@ -149,3 +149,26 @@ The last mutant run (``signoff run --only design,bench,mutants`` on the RTL with
      - Equivalent: that branch always snoops, so the flag is never read.
 
 The reset value of the L0 read preference inverted in slice 5, which survived the earlier mutant runs, is caught by ``+test=bist``, whose first run after the reset then finds the host read served first in that slice. The same mutant, applied by hand to a copy of the RTL, fails that check, and a copy whose L0 always prefers the write fails the check of the second run. The enable of the filter write's way register in slice 5 stuck at 1 was caught by the errors run until the write port register moved every write one cycle later against host reads and BIRsp. The errors run and the same-set case of the collisions run now send their timed writes ``WRITE_PORT_CYCLES`` earlier, and catch it again.
+
+The fifth full sign-off gave the top the same figures and the same seven survivors. Its slice run caught 29 of the slice's 30 mutants and all 20 in control logic. The survivor, mutant 5, holds the compare ``i > int'(last)`` of ``bisf_round_robin`` at 0 in the commit pick (``u_commit.u_pick.upper``). In the mutant netlist this is the compare of bit 9 alone, so write tracker 9 never joins the requests above the last grant. It is then picked only by the lower search, which takes the lowest ready tracker, that is, only when no other tracker above the last grant and none of trackers 0 to 8 is ready. For that tracker the round robin becomes a fixed priority. The command's own proof of the survivor stopped at its conflict limit.
+
+The survivor is not equivalent at the ports. When tracker 9 and a tracker above the last grant are ready together, the two writes leave on ``cmt_`` in the other order. The interface specification leaves the order of different lines free, so that alone is allowed. Under sustained load, however, trackers 0 to 8 can be ready again each time the pick wraps, and tracker 9 then waits with its write and its completion for as long as the load lasts. No run measures how long a ready write waits for the commit port, and every run drains its traffic, so the held write commits late but commits, and the scoreboard passes. It is a test gap. A test that keeps one slice's trackers busy behind a held commit port and bounds every write's wait would catch it. The testbench is locked for this release and cannot take that test, so the survivor stays listed here as a test gap.
+
+Equivalence
+-----------
+
+In the fifth full sign-off, sign-off proved the routed netlist of the slice equal to its synthesized netlist at every compare point. Its comparison of the synthesized netlist with the RTL passed but is not a full proof. Of its 28,637 compare points (454 outputs, the next state, clock and reset of each of 9,070 registers, and 973 macro inputs), 90 were left undecided and rest on random simulation alone, 64 runs of 20,000 cycles that found no difference. Both comparisons hold ``scan_en`` and ``test_mode`` at 0 and leave out the eight ``scan_out`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Undecided points
+     - Count
+   * - Bits 53, 54, 55 and 59 of the write data (``wd_in``) of each way SRAM, ``u_way_0.u_mem`` to ``u_way_7.u_mem``
+     - 32
+   * - Next state of ``u_sf_decide.s3_syndrome`` (49 of its 56 bits), ``u_sf_decide.s3_unfixed`` (8 bits) and ``u_sf_decide.s3_error``
+     - 58
+
+Every one of these points is SEC-DED logic. Bits 53 to 59 of a way word are its check bits, and the three registers hold the syndromes of the eight words read at L2 and the error flags derived from them. The log of the comparison shows only that the solver left these points undecided at its conflict limit, so the reason is not known.
+
+The project's own equivalence job of the same run (``make equiv-views``, Integration notes, View checks) proved the synthesized netlist equal to the synthesis tool's own reading of the RTL at every output and every macro input pin, these 32 SRAM bits included, from a reset and with ``scan_en`` at 0, and left no point open. It does not pair registers, so the syndrome registers are covered there only through the outputs and SRAM inputs that they drive.

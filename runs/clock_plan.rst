@@ -1,5 +1,5 @@
 Clock plan between the levels (spine-20 to spine-26)
-===================================================
+====================================================
 
 On spine-19 the slices' clock pins were reached by a trunk of BUFx16f repeaters 110 um apart, and the top's own register trees hung from the ``clk`` port behind a chain of 16 BUFx4f delay buffers (and 8 to 9 more added on the routed database) that held them back to the slices' registers. Launch and capture shared nothing but the port's wire, so each side's 5% derate applied to the whole 0.6 to 0.7 ns clock path. The delay buffers also speed up with the corner while the trunk, mostly wire, does not: balanced at SS, the top's registers came 45 ps late at SS in the final layout and 20 ps early at FF.
 

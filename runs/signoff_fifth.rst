@@ -1,5 +1,5 @@
 Fifth full sign-off: slice route-3, top spine-27, from a clean checkout
-======================================================================
+=======================================================================
 
 Slew behind ``test_mode``
 -------------------------

@@ -1,5 +1,5 @@
 Fourth full sign-off: slice route-3, top spine-26, from a clean checkout
-=======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_JOBS=6`` ran once to the end on a clean clone with an empty build folder. It started at commit b246c46, and the checkout was moved to commit db722f0 while the slice's sign-off ran, before the top was built for its own: db722f0 changes only the top's constraints (the shift-mode hold exception of ``runs/flat_timing.rst``) and the flat timing scripts, so the slice and its sign-off are those of both commits. The run rebuilt both levels from synthesis to GDS (slice route-3, byte for byte the layout of the earlier runs; top spine-26, byte for byte the DEF that ``make gds-top`` builds in ``build/`` from db722f0), wrote the hand-off views, ran ``signoff run --record`` on each level, and then every own check. The views were written again after the top's rebuild, by ``make views`` in the same build folder, before the own checks read them.
 

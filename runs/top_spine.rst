@@ -78,7 +78,7 @@ A variant that held the nets between the column repeaters as they were laid out 
 Spine-2 is the layout that the first full sign-off of the top read. The remaining miss is a budget matter: the two directions trade the clock offset between the levels against each other, and each is about 100 ps short at the far column. The next step is to clock the slices' port registers apart from their cores, so that the slices' outputs leave earlier and their inputs are taken later.
 
 Spine-3 trials: timing as sign-off's extractor reads it
-------------------------------------------------------
+-------------------------------------------------------
 
 The top's sign-off read setup about 100 ps worse than the flow on the same layout (spine-2). Reading sign-off's own SPEF into the flow's timer gave sign-off's figures exactly, so the difference lies in the extraction, not in the timer. OpenROAD's extractor, which sign-off runs, gives a long straight wire few nodes and puts its coupling capacitance at one end. The layout tool's extractor gives the same total resistance and capacitance (clk_trunk_1_429_out: 5,212 against 5,234 ohm, 99.2 against 99.9 fF) but spreads them over 114 resistors rather than 28. The trunk to slice 3 then arrives 59 ps later in sign-off (506 against 447 ps), and each column of a row merge takes 15 to 40 ps more. The trunk's double-width rule is not drawn: 746 of its 800 wire pieces are tapered to the default width.
 

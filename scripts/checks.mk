@@ -1,4 +1,4 @@
-# own checks: unknown control outputs after reset, and the SLVT share of cells
+# own checks: unknown control outputs after reset, the SLVT share of cells, and the documents
 BUILD ?= build
 CHECKS_BUILD := $(BUILD)/checks
 RESET_X_SEED ?= 1
@@ -34,4 +34,17 @@ check-cells-cases:
 	done; \
 	echo "PASS check-cells-cases: both cases over the limit were refused"
 
-.PHONY: reset-x reset-x-netlist check-cells-slice check-cells-top check-cells-cases
+# every tracked document rendered, then a title underline one short that must be refused
+DOCS_CASE := tests/cases/docs_short_underline.rst
+
+check-docs:
+	scripts/check_docs.py
+
+check-docs-cases:
+	@result=$$(scripts/check_docs.py $(DOCS_CASE)); \
+	status=$$?; \
+	echo "$$result" | grep "Title underline too short"; \
+	if [ $$status -ne 1 ] || ! echo "$$result" | grep -q "Title underline too short"; then echo "FAIL check-docs-cases: $(DOCS_CASE) gave exit $$status without the short underline"; exit 1; fi; \
+	echo "PASS check-docs-cases: the short title underline was refused"
+
+.PHONY: reset-x reset-x-netlist check-cells-slice check-cells-top check-cells-cases check-docs check-docs-cases
