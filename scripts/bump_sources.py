@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite the [power.sources] table of signoff/bisf_top.toml from the bump plan."""
+"""Rewrite the [power.sources] table of signoff/bisf_top_common.toml from the bump plan."""
 import re
 import sys
 
@@ -59,4 +59,4 @@ def main(path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1] if len(sys.argv) > 1 else "signoff/bisf_top.toml")
+    main(sys.argv[1] if len(sys.argv) > 1 else "signoff/bisf_top_common.toml")

@@ -1,6 +1,5 @@
-include = "signoff/bisf_slice.limits.toml"
-design = "designs/bisf_slice.json"
-patience = 4
+# bisf_slice at the specification's 1.0 GHz: release 1.0's layouts in build/flow
+include = ["signoff/bisf_slice.limits.toml", "signoff/bisf_slice_common.toml"]
 
 # layout results; -D flow=FOLDER judges another build
 [vars]
@@ -14,7 +13,7 @@ gds = "$flow/bisf_slice/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bisf_slice.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
@@ -24,38 +23,10 @@ vars = { SDC_MODE = "shift" }
 [[mode]]
 name = "bist"
 sdc = ["constraints/bisf_slice.sdc"]
-vars = { SDC_MODE = "bist" }
+vars = { SDC_MODE = "bist", CORE_PERIOD = "1000" }
 
-# the project's models: a write replaces the word, and fakeram7_64x256 ships none
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/sram/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/sram/fakeram_32x46.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# slice port budgets: the top's side of a core-clock port path takes 700 ps, so an
-# input arrives and an output must leave 700 ps from the edge; ring ports and scan
-# shift keep the top's own budgets
-[[timing.port]]
-name = "ring_*"
-modes = ["func", "bist"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
+# slice port budgets of the core clock: the top's side of a core-clock port path takes
+# 700 ps, so an input arrives and an output must leave 700 ps from the edge
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
@@ -63,43 +34,3 @@ input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# lockup latches at the chain heads and where a chain changes clock
-[[allow]]
-what = "latch"
-names = ["scan_head_*", "scan_lockup_*"]
-reason = "lockup latches of the scan chains, open while the clock is low, so that a chain's first flop or a change of clock edge takes the previous bit one phase late"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the slice's resets come synchronized from the top, whose synchronizers take test_mode; the port stays so that every level shows the same scan and test controls in the spine order"
-
-# register ring crossings, all inside the ring node
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.ack_q", "u_ring.request_n_q"]
-reason = "the ring node's request and acknowledge each cross through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n_q"]
-reason = "the core reset level is sampled in the ring domain through a two-stage synchronizer, which a ring reset leaves running"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.held_error", "u_ring.held_rdata"]
-reason = "the answer is held from the access until the acknowledge has been seen in the ring domain through its synchronizer, which enables the ring register that takes it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.hold_write", "u_ring.hold_wdata", "u_ring.hold_addr"]
-reason = "the access is held in the ring domain from before the request falls until the acknowledge returns, and the core side takes it only on the request seen through its synchronizer"
