@@ -8,8 +8,12 @@ if {$mode ni {func shift bist}} {
 set with_drivers [expr {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)}]
 
 # clocks
+# the core clock's period in func and bist is 1000 ps, the specification's 1.0 GHz; a speed grade's
+# sign-off configuration and build give CORE_PERIOD (909 ps for the 1.1 GHz grade)
 if {$mode eq "shift"} {
   set core_period 10000
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
 } else {
   set core_period 1000
 }
@@ -23,9 +27,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode ne "shift"} {
   # the ring node moves words between the clocks by a request and acknowledge handshake with held data,
   # so a crossing is bounded to one core cycle and carries no hold relation
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
   # the same handshake in the other direction
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # asynchronous clocks have no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # asynchronous clocks have no hold relation
@@ -78,7 +82,10 @@ set_load 10 [all_outputs]
 # the next one. the slice keeps 1000 - 700 - 30 (uncertainty) - about 30
 # (setup or clock to output) = 240 ps, of which a registered port needs about
 # 100 and the rest covers clock skew between the levels. ring ports take the
-# top's 5 ns, and in scan shift every port takes the top's 4 ns.
+# top's 5 ns, and in scan shift every port takes the top's 4 ns. at a speed
+# grade the slice keeps the same 300 ps and the top's side gives up the rest
+# (609 ps at 909 ps), since the slice's side is a register and a buffer that
+# no period shortens, while the top's side is planned again for the grade.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
@@ -86,7 +93,7 @@ if {$mode eq "shift"} {
   set core_budget 4000
   set ring_budget 4000
 } else {
-  set core_budget 700
+  set core_budget [expr {$core_period - 300}]
   set ring_budget 5000
 }
 

@@ -8,8 +8,12 @@ if {$mode ni {func shift bist}} {
 set with_drivers [expr {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)}]
 
 # clocks
+# the core clock's period in func and bist is 1000 ps, the specification's 1.0 GHz; a speed grade's
+# sign-off configuration and build give CORE_PERIOD (909 ps for the 1.1 GHz grade)
 if {$mode eq "shift"} {
   set core_period 10000
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
 } else {
   set core_period 1000
 }
@@ -23,9 +27,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode ne "shift"} {
   # the ring end and every slice's ring node move words between the clocks by a request and acknowledge
   # handshake with held data, so a crossing is bounded to one core cycle and carries no hold relation
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
   # the same handshake in the other direction
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # asynchronous clocks have no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # asynchronous clocks have no hold relation
@@ -157,6 +161,11 @@ if {$mode ne "shift" && [llength $scan_heads]} {
   # the routed netlist equal to the RTL, which has no scan, with scan_en at 0. the head latches pass on the
   # port's late arrival, so outside shift their setup is left out and their hold kept
   set_false_path -setup -from [get_ports scan_in*]
+  # the same holds for each hop of a chain into a slice, from the top's segment or the slice before. a
+  # slice's timing view written at 909 ps gives its scan inputs 602.7 ps of setup at SS, the head
+  # latch's opening edge, where the view written at 1000 ps gives 148.2 ps against its closing edge,
+  # and the hops then missed by up to 250 ps in func, which no functional data crosses
+  set_false_path -setup -to [get_pins u_slice_*/scan_in*]
 }
 
 # asynchronous resets
@@ -164,13 +173,13 @@ if {$mode ne "shift"} {
   set synchronizers [get_pins {u_reset.*reset_q*/RESETN}]
   # both resets assert asynchronously at their synchronizers and release through two stages, so the path
   # to a synchronizer is bounded to one core cycle
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $synchronizers
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $synchronizers
   # an asynchronous assert has no removal relation
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $synchronizers
   # an assert also drops the synchronizer outputs at once, so the stage registers behind them take it
   # at any point of the cycle; the path is bounded to one core cycle like the one above
   set stages [get_pins {u_reset.core_stage_q*/D u_reset.ring_stage_q*/D}]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $stages
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $stages
   # the asynchronous assert has no hold relation
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $stages
   # test_mode 0 closes the synchronizers' scan bypass, so a reset reaches the credit and ring outputs only
