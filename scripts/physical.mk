@@ -158,7 +158,22 @@ hold-classes:
 	  $(call layout,scripts/hold_classes.tcl) > $(PHYSICAL_BUILD)/hold_classes_top.log 2>&1 || (tail -5 $(PHYSICAL_BUILD)/hold_classes_top.log; exit 1)
 	grep -h "^hold buffers" $(PHYSICAL_BUILD)/hold_classes_slice.log $(PHYSICAL_BUILD)/hold_classes_top.log
 
+# worst setup of each path class at SS in func, on the final databases with
+# sign-off's parasitics (reported, not judged), with the cell, wire and clock
+# parts of each class's worst path
+CLASSES_SLACK_MAX ?= 300
+timing-classes:
+	mkdir -p $(PHYSICAL_BUILD)
+	DESIGN=bisf_slice VIEW_CORNER=slow CLASS_DB=$(CLOCK_SLICE_DB) CLASS_SPEF=$(CLOCK_SLICE_SPEF) CLASS_SLACK_MAX=$(CLASSES_SLACK_MAX) \
+	  CLASS_FIGURES=$(PHYSICAL_BUILD)/timing_classes_slice.tsv SDC=constraints/bisf_slice.sdc SDC_MODE=func \
+	  $(call layout,scripts/timing_classes.tcl) > $(PHYSICAL_BUILD)/timing_classes_slice.log 2>&1 || (tail -5 $(PHYSICAL_BUILD)/timing_classes_slice.log; exit 1)
+	DESIGN=bisf_top SLICE_VIEWS=$(CLOCK_SLICE_VIEWS) VIEW_CORNER=slow CLASS_DB=$(CLOCK_TOP_DB) CLASS_SPEF=$(CLOCK_TOP_SPEF) CLASS_SLACK_MAX=$(CLASSES_SLACK_MAX) \
+	  CLASS_FIGURES=$(PHYSICAL_BUILD)/timing_classes_top.tsv SDC=constraints/bisf_top.sdc SDC_MODE=func \
+	  $(call layout,scripts/timing_classes.tcl) > $(PHYSICAL_BUILD)/timing_classes_top.log 2>&1 || (tail -5 $(PHYSICAL_BUILD)/timing_classes_top.log; exit 1)
+	scripts/timing_parts.py $(PHYSICAL_BUILD)/timing_classes_slice.tsv
+	scripts/timing_parts.py $(PHYSICAL_BUILD)/timing_classes_top.tsv
+
 check-physical-cases: check-outline-cases check-channels-cases check-clock-cases check-ir-sum-cases check-sram-bars-cases
 check-physical: check-outline check-channels check-clock check-ir-sum
 
-.PHONY: hold-classes check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-sram-bars check-sram-bars-cases check-physical check-physical-cases
+.PHONY: hold-classes timing-classes check-outline check-outline-cases check-channels check-channels-cases check-clock check-clock-cases check-ir-sum check-ir-sum-cases check-sram-bars check-sram-bars-cases check-physical check-physical-cases
