@@ -1,8 +1,22 @@
 # riversdale-bisf build: models, tests, flow of both levels, hand-off views and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-BUILD := build
 THREADS ?= 4
+
+# speed grade: none for the specification's 1.0 GHz, whose layouts are release
+# 1.0's, or 1g1 for the 1.1 GHz grade (core clock 909 ps in func and bist). a
+# grade builds in a folder of its own and signs off with its own configuration
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+else ifeq ($(GRADE),1g1)
+BUILD := build/1g1
+export CORE_PERIOD := 909
+export GRADE
+else
+$(error GRADE is $(GRADE), expected nothing or 1g1)
+endif
+SIGNOFF_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 help:
 	@echo "make model        Murphi models of the protocol and the slice pipeline"
@@ -26,6 +40,9 @@ bench:
 include tools/flow.mk
 include flow/flow.mk
 include flow/top.mk
+ifneq ($(GRADE),)
+include flow/grade.mk
+endif
 
 # the project's own checks
 include scripts/checks.mk
@@ -50,19 +67,40 @@ SIGNOFF_FINAL = SCAN_NETLIST=$(BUILD)/flow/bisf_slice/final.v CELLS_SLICE_DEF=$(
   IR_TOP_REPORT=$(BUILD)/signoff/bisf_top/report.json
 SIGNOFF_OWN_CHECKS = scan-shift-slice scan-shift-unit reset-x reset-x-netlist check-floorplan-slice check-cells-slice check-cells-top \
   check-physical check-sram-bars flat-timing gate-bist check-views equiv-views
-signoff: views
+# a grade builds release 1.0's layouts first, signs its own off against both
+# sets of limits, and runs the checks that depend on the period at the
+# specification's 1.0 GHz as well
+SIGNOFF_STEPS = $(if $(GRADE),release-layouts views) signoff-slice signoff-top $(if $(GRADE),signoff-spec-slice signoff-spec-top) \
+  $(SIGNOFF_OWN_CHECKS) $(if $(GRADE),flat-timing-spec check-physical-spec)
+signoff: $(if $(GRADE),,views)
 	@failed=""; \
-	for step in signoff-slice signoff-top $(SIGNOFF_OWN_CHECKS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# the checks that depend on the period, on a grade's layouts at 1.0 GHz
+flat-timing-spec:
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD=1000 FLAT_BUILD=$(BUILD)/checks/flat_timing_spec \
+	  FLAT_TOP=$(BUILD)/signoff/bisf_top_spec FLAT_SLICE=$(BUILD)/signoff/bisf_slice_spec
+check-physical-spec:
+	$(MAKE) --no-print-directory check-physical CORE_PERIOD=1000 PHYSICAL_BUILD=$(BUILD)/checks/physical_spec \
+	  CLOCK_SLICE_SPEF=$(BUILD)/signoff/bisf_slice_spec/parasitics/SS.spef CLOCK_TOP_SPEF=$(BUILD)/signoff/bisf_top_spec/parasitics/SS.spef \
+	  IR_SLICE_REPORT=$(BUILD)/signoff/bisf_slice_spec/report.json IR_TOP_REPORT=$(BUILD)/signoff/bisf_top_spec/report.json
+
 signoff-slice: gds-slice
-	signoff run signoff/bisf_slice.toml --record --out $(BUILD)/signoff/bisf_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/bisf_slice$(SIGNOFF_SUFFIX).toml --record --out $(BUILD)/signoff/bisf_slice -j $(SIGNOFF_JOBS)
 
 signoff-top: gds-top views-slice
-	signoff run signoff/bisf_top.toml --record --out $(BUILD)/signoff/bisf_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/bisf_top$(SIGNOFF_SUFFIX).toml --record --out $(BUILD)/signoff/bisf_top -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff signoff-slice signoff-top
+# a grade's layouts against the specification's limits at 1.0 GHz as well
+signoff-spec-slice: gds-slice
+	signoff run signoff/bisf_slice.toml -D flow=$(BUILD)/flow --out $(BUILD)/signoff/bisf_slice_spec -j $(SIGNOFF_JOBS)
+
+signoff-spec-top: gds-top views-slice
+	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff signoff-slice signoff-top signoff-spec-slice signoff-spec-top flat-timing-spec check-physical-spec

@@ -23,7 +23,8 @@ define record_run
 	cat $(2)/$(1).figures >> $(FLOW_BUILD)/runs.txt
 endef
 
-# slice
+# slice; a speed grade takes release 1.0's stages and adds its own (flow/grade.mk)
+ifeq ($(GRADE),)
 synth-slice: $(SLICE)/synth.v
 $(SLICE)/synth.v: $(SLICE_FILES) constraints/bisf_slice.sdc tools/synth_bisf_slice.tcl tools/synth_common.tcl
 	mkdir -p $(SLICE)/synth
@@ -64,11 +65,12 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_global_route.odb flow/route.tcl $(route_che
 	cat $(SLICE)/route.figures
 
 # routed database, netlist and DEF, and the GDS merged with the kit's cells by KLayout
-gds-slice: $(SLICE)/final.gds
 $(SLICE)/final.def: $(SLICE)/5_2_route.odb flow/finish.tcl
 	$(call run_stage,finish,$(SLICE),$(SLICE_ENV))
 	$(call record_run,finish,$(SLICE))
 	cat $(SLICE)/finish.figures
+endif
+gds-slice: $(SLICE)/final.gds
 $(SLICE)/final.gds: $(SLICE)/final.def flow/merge_gds.py
 	klayout -zz -rd def_file=$(SLICE)/final.def -rd gds_file=$(SLICE)/final.gds -r flow/merge_gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
 	tail -1 $(SLICE)/gds.log
@@ -81,7 +83,7 @@ CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 SRAM_MODELS = tb/sram/fakeram_256x64.sv tb/sram/fakeram7_64x256.sv tb/sram/fakeram_32x46.sv
 scan-shift-slice: $(SLICE)/3_place.def scripts/scan_shift.sv
 	mkdir -p $(SLICE)/scan_shift
-	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SLICE)/scan_shift/stitched.v
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SLICE)/scan_shift/stitched.v
 	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'bz)/' $(SLICE)/scan_shift/stitched.v > $(SLICE)/scan_shift/cut.v
 	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(SLICE)/scan_chains.rpt > $(SLICE)/scan_shift/lengths.f
 	$(call simulate_netlist,scan_shift_tb,scripts/scan_shift.sv $(SLICE)/scan_shift/stitched.v $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(SLICE)/scan_shift/lengths.f)) > $(SLICE)/scan_shift/stitched.log 2>&1 || (tail -20 $(SLICE)/scan_shift/stitched.log; exit 1)
@@ -127,6 +129,7 @@ check-floorplan-slice: $(SLICE)/3_place.def
 	DEF=$(SLICE)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # top, with the slice as a placed block
+ifeq ($(GRADE),)
 synth-top: $(TOP)/synth.v
 $(TOP)/synth.v: $(TOP_FILES) constraints/bisf_top.sdc tools/synth_bisf_top.tcl tools/synth_common.tcl $(SLICE)/placed_views/bisf_slice.lef
 	mkdir -p $(TOP)/synth
@@ -145,6 +148,7 @@ $(TOP)/3_place.def: $(TOP)/2_4_scan.odb flow/place.tcl flow/report.tcl
 	$(call run_stage,place,$(TOP),$(TOP_ENV))
 	$(call record_run,place,$(TOP))
 	cat $(TOP)/place.figures
+endif
 
 # continuous integration
 ci-place: place-slice

@@ -1,6 +1,10 @@
 # kit views and corners; DESIGN names the level
 set design $::env(DESIGN)
 source flow/settings_$design.tcl
+# a speed grade's settings follow the level's own
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/settings_grade_$::env(GRADE).tcl
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -10,14 +10,19 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macros = ["fakeram_256x64", "fakeram7_64x256", "fakeram_32x46"]
 
+# release 1.0 has RVT and LVT cells only, and a speed grade's threshold swap
+# brings SLVT cells, whose views are read only where the DEF names them
+with open(def_file) as design:
+    thresholds = ["R", "L", "SL"] if "_ASAP7_75t_SL " in design.read() else ["R", "L"]
+
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] \
-    + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_[RL]_1x_*.lef"))) \
+    + sorted(sum((glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_*.lef" % vt)) for vt in thresholds), [])) \
     + [os.path.join(platform, "lef", name + ".lef") for name in macros]
-lefdef.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[RL]_*.gds")))
+lefdef.macro_layout_files = sorted(sum((glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_%s_*.gds" % vt)) for vt in thresholds), []))
 lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()

@@ -6,6 +6,8 @@ GATE_BIST_BUILD := $(BUILD)/checks/gate_bist
 GATE_BIST_TOP_NETLIST ?= $(BUILD)/flow/bisf_top/final.v
 GATE_BIST_SLICE_NETLIST ?= $(BUILD)/flow/bisf_slice/final.v
 GATE_BIST_SEED ?= 1
+# the bench's clock period, that of the core clock in the build's grade
+GATE_BIST_PERIOD_NS ?= $(if $(CORE_PERIOD),$(shell python3 -c 'print($(CORE_PERIOD) / 1000)'),1.0)
 GATE_BIST_THREADS ?= 2
 GATE_BIST_SECONDS ?= 3600
 
@@ -18,7 +20,7 @@ define gate_bist_run
 	start=$$(date +%s); \
 	timeout $(GATE_BIST_SECONDS) $(call simulate_netlist,gate_bist_tb,$(call simulate_bench_options,$(GATE_BIST_THREADS)) \
 	  $(2) tests/gate_bist/gate_bist_tb.sv $(GATE_BIST_BUILD)/netlist/bisf_top.v $(GATE_BIST_BUILD)/netlist/bisf_slice.v \
-	  $(GATE_BIST_CELLS) +test=bist +seed=$(GATE_BIST_SEED)) > $(GATE_BIST_BUILD)/$(1).log 2>&1; \
+	  $(GATE_BIST_CELLS) +test=bist +seed=$(GATE_BIST_SEED) +period_ns=$(GATE_BIST_PERIOD_NS)) > $(GATE_BIST_BUILD)/$(1).log 2>&1; \
 	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(GATE_BIST_BUILD)/$(1).log
 endef
 

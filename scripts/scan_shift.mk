@@ -34,8 +34,8 @@ scan-shift-unit-netlists:
 	@[ -n "$(CELL_MODELS)" ] && [ -n "$(SRAM_MODELS)" ] || { echo "FAIL scan-shift-unit: no cell or SRAM models listed"; exit 1; }
 	mkdir -p $(SCAN_SHIFT_BUILD)/cut
 	md5sum $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_SLICE_NETLIST) $(SCAN_SHIFT_TOP_CHAINS) > $(SCAN_SHIFT_BUILD)/sources.txt
-	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(SCAN_SHIFT_TOP_NETLIST) > $(SCAN_SHIFT_BUILD)/bisf_top.v
-	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(SCAN_SHIFT_SLICE_NETLIST) > $(SCAN_SHIFT_BUILD)/bisf_slice.v
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_SHIFT_TOP_NETLIST) > $(SCAN_SHIFT_BUILD)/bisf_top.v
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_SHIFT_SLICE_NETLIST) > $(SCAN_SHIFT_BUILD)/bisf_slice.v
 	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(SCAN_SHIFT_TOP_CHAINS) > $(SCAN_SHIFT_BUILD)/lengths.f
 	@[ "$$(wc -l < $(SCAN_SHIFT_BUILD)/lengths.f)" = 8 ] || { echo "FAIL scan-shift-unit: $(SCAN_SHIFT_TOP_CHAINS) does not give eight chain lengths"; exit 1; }
 	cat $(SCAN_SHIFT_BUILD)/lengths.f
