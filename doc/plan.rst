@@ -449,3 +449,82 @@ Slice port budgets
 ------------------
 
 Every slice port that carries a core-clock path gets a share of the 1.0 ns cycle. The top takes 700 ps of an input or output path, for its register, the spine wire, the row merge and the buffers. That leaves the slice 1,000 - 700 - 30 = 270 ps after uncertainty, and about 240 ps after the setup of its port register (estimate). A registered port needs about 100 ps of that for its pin buffer and wire, or for clock to output. The rest, about 140 ps, covers the skew between the clock at the top's registers and at the slice's, and 5% OCV on the parts of the two clock paths below their common point. The integration notes give the resulting constraints at the slice.
+
+1.1 GHz speed grade
+-------------------
+
+The 1.1 GHz grade runs the core clock at 909 ps in ``func`` and ``bist``. Scan shift and the ring stay at 100 MHz, and the top's link budgets stay the same in picoseconds, because the link partners' delays do not scale with this unit's clock. The RTL, the outlines, the floorplan, the spine pin order, the clock trees and the routing are those of release 1.0. The grade's layouts are release 1.0's routed levels in which cells on the paths that miss at 909 ps are swapped to their twins of a lower threshold voltage. A twin has the same footprint and pins, so no cell and no wire moves, and the hold buffers, the trees and the balance between the levels stay as they are. ``make GRADE=1g1`` builds the grade in ``build/1g1`` from release 1.0's layouts in ``build/flow``.
+
+Gap and budget by class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's layouts at 909 ps (``runs/grade_gap.rst``) miss by cell delay alone. No class misses by more than 10% of the period, and no worst path has more than 130 ps of wire. The plan therefore takes each class back to at least 10 ps of setup at SS by threshold voltage on its worst paths.
+
+.. list-table:: Worst setup at SS in ``func`` (ps), layout tool with sign-off's parasitics
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 at 909 ps
+     - Planned at 909 ps
+   * - slice, filter decision
+     - -22.6
+     - 10 or more
+   * - slice, way read, compare and select
+     - -13.5
+     - 10 or more
+   * - slice, way SRAM write
+     - -5.3
+     - 10 or more
+   * - slice, other registers, tracker and payload SRAMs, commit
+     - +2.4 to +56.7
+     - 10 or more
+   * - slice, output ports at the 609 ps budget
+     - +33.7
+     - 120 or more
+   * - top, spine into the slices
+     - -79.1
+     - 10 or more
+   * - top, output ports
+     - -77.3
+     - 10 or more
+   * - top, input ports
+     - -68.0
+     - 10 or more
+   * - top, slices to the top
+     - -60.3
+     - 10 or more
+   * - top, own registers
+     - +51.2
+     - unchanged
+
+The slice's outputs keep 120 ps at their budget because the top reads their real delay through the slice's timing view, and because the layout tool, which the flat timing check uses, reads output ports up to 68 ps below sign-off's timer. The worst of them, ``scan_out[7]`` from ``u_slice_7``, runs the spine to the west edge, and with the top's own cells swapped it was still 42.4 ps short at the top in that reading.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice keeps the same 300 ps of each core-clock port path as at 1.0 GHz, because its side is a register and a buffer that no period shortens. The top's side takes the rest of the cycle, 609 ps. The slice's constraints and its sign-off configuration give 609 ps.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The swap runs at SS on sign-off's extraction of the routed wires, in three rounds. Each round is a session of its own with one corner, because sign-off counts the port budgets from the register nearest the mean clock arrival of the corner, and after swaps or with two corners loaded another register was taken and the top's ports read 20 ps off. In each round the slice's output paths within 120 ps of their budget are swapped to SLVT first, every data cell of each worst path, flops included. Then the resizer's threshold moves take every endpoint to 10 ps of margin, RVT to LVT where that is enough and SLVT where it is not. A move to another cell of the same outline but another name is taken back to the old cell's SLVT twin, because its pins can lie elsewhere. The scan head and lockup latches keep their threshold. The SLVT share is measured by ``make check-cells-slice`` and ``make check-cells-top`` and is held to 32% of cells. About 1,050 SLVT cells in the slice (2% of 49,530) and 250 at the top (under 1% of 37,341) are expected from the trial swaps.
+
+Clock
+~~~~~
+
+The trees are not touched, so insertion, the shared trunk path and the offset between the levels stay as measured on release 1.0 (55.8 ps against 73.4 ps allowed). No useful skew is planned: the misses are cell delay on paths in both directions between the levels, so moving a clock would take from one direction what it gives the other. The SRAMs' clock pins stay on the macro tree, as in release 1.0.
+
+Spine
+~~~~~
+
+The spine's repeaters keep their places, sizes and layers (M6 and M7 at the top). The resizer takes those on paths that miss to LVT or SLVT. They are marked dont_touch against the repairs of release 1.0's flow, and the mark is lifted for the swap only.
+
+Hold
+~~~~
+
+A faster cell also shortens the hold paths through it. The swap keeps 5 ps of hold at SS and FF, the margin that the flat unit reads below a slice alone. Where a path keeps less, the swapped cell on it with the most setup slack goes back to its old threshold, one a round. No hold buffer is added or removed, so ``make hold-classes`` counts release 1.0's buffers.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, about 10%: the slice from 62.4 mW to about 69 mW and the unit from 524.9 mW to about 577 mW (estimates). An SLVT cell leaks about ten times its LVT twin and a hundred times its RVT twin (``BUFx12f`` at TT: 0.84, 8.2 and 82 nW), so 1,300 SLVT cells add about 0.1 mW at TT. The static drop scales with the current. From release 1.0's 0.334% and 0.414% in the slice and 1.957% and 2.156% at the top it becomes about 0.37% and 0.46% (limit 0.5%) and about 2.15% and 2.37% (limit 2.5%), 2.52% and 2.83% together (limit 3%). The slice's VSS and the top's VSS are the tightest. The top's analysis counts each slice at the power of the grade slice's own sign-off run.
