@@ -6,8 +6,9 @@ if [ ! -s "$log" ]; then
     echo "layout log $log is missing or empty"
     exit 1
 fi
-# a constraint that names nothing, and a supply pin left unconnected
-pattern='\[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)|\[(WARNING|ERROR) PDN-[0-9]+\] .*(not connected|unconnected|no shapes)|\[ERROR '
+# a constraint that names nothing, a supply pin left unconnected, and
+# parasitics that do not match the netlist (STA-1647, 1654, 3192, 3366)
+pattern='\[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)|\[(WARNING|ERROR) PDN-[0-9]+\] .*(not connected|unconnected|no shapes)|\[WARNING STA-(1647|1654|3192|3366)\]|\[ERROR '
 if grep -E "$pattern" "$log"; then
     echo "$log: the messages above stop the flow"
     exit 1
