@@ -17,7 +17,7 @@ cp -r "$(realpath "$synth/stages")" "$work/in/stages"
 
 lib_dir="$FLOW_HOME/platforms/asap7/lib/NLDM"
 libs=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
     for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
         libs+=("$lib_dir/asap7sc7p5t_$group")
     done
@@ -107,7 +107,7 @@ $claim
 clock: [clk, ring_clk]
 control_rule: off
 constants: {scan_en: 0}
-ignored_cells: [TAPCELL_ASAP7_75t_R, FILLER_ASAP7_75t_R, FILLERxp5_ASAP7_75t_R, FILLER_ASAP7_75t_L, FILLERxp5_ASAP7_75t_L]
+ignored_cells: [TAPCELL_ASAP7_75t_R, FILLER_ASAP7_75t_R, FILLERxp5_ASAP7_75t_R, FILLER_ASAP7_75t_L, FILLERxp5_ASAP7_75t_L, FILLER_ASAP7_75t_SL, FILLERxp5_ASAP7_75t_SL]
 threads: ${EQUIV_THREADS:-4}
 budget_wall_s: 180
 report_json: $job.json
