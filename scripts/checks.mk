@@ -48,3 +48,25 @@ check-docs-cases:
 	echo "PASS check-docs-cases: the short title underline was refused"
 
 .PHONY: reset-x reset-x-netlist check-cells-slice check-cells-top check-cells-cases check-docs check-docs-cases
+
+# the 1.1 GHz grade's design files follow the specification's, with the core
+# clock at 909 ps, and every sign-off configuration reads; a grade file with
+# another period must be refused
+GRADE_DESIGNS = scripts/grade_designs.py --grade 1g1 --period-ns 0.909
+grade-designs:
+	$(GRADE_DESIGNS)
+
+check-configs:
+	$(GRADE_DESIGNS) --check
+	@rm -rf $(CHECKS_BUILD)/configs && mkdir -p $(CHECKS_BUILD)/configs
+	@cp designs/*.json $(CHECKS_BUILD)/configs/
+	@sed -i 's/"period_ns": 0.909/"period_ns": 0.91/' $(CHECKS_BUILD)/configs/bisf_top_1g1.json
+	@$(GRADE_DESIGNS) --check --folder $(CHECKS_BUILD)/configs > $(CHECKS_BUILD)/configs/bad.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "FAIL check-configs: a grade design file at 0.91 ns gave exit $$status, not the refusal"; exit 1; fi; \
+	  echo "PASS check-configs: a grade design file at 0.91 ns was refused"
+	@for config in signoff/bisf_slice.toml signoff/bisf_top.toml signoff/bisf_slice_1g1.toml signoff/bisf_top_1g1.toml; do \
+	  signoff validate $$config > /dev/null || { echo "FAIL check-configs: $$config"; exit 1; }; \
+	done; echo "PASS check-configs: every sign-off configuration reads"
+
+.PHONY: grade-designs check-configs
+

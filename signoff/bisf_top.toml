@@ -1,9 +1,13 @@
 # bisf_top at the specification's 1.0 GHz: release 1.0's layouts in build/flow
 include = ["signoff/bisf_top.limits.toml", "signoff/bisf_top_common.toml"]
+design = "designs/bisf_top.json"
+# a speed grade's layouts judged at 1.0 GHz record under a name of their own
+name = "bisf_top$record_suffix"
 
 # layout results; -D flow=FOLDER judges another build
 [vars]
 flow = "build/flow"
+record_suffix = ""
 
 [files]
 synth = "$flow/bisf_top/synth.v"

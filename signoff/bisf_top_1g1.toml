@@ -1,6 +1,8 @@
 # bisf_top at the 1.1 GHz speed grade (core clock 909 ps in func and bist): the grade's
 # layouts in build/1g1/flow; signoff/bisf_top.toml -D flow=build/1g1/flow judges them at 1.0 GHz
 include = ["signoff/bisf_top_1g1.limits.toml", "signoff/bisf_top_common.toml"]
+# the bench and the power workload run at the grade's period
+design = "designs/bisf_top_1g1.json"
 
 # layout results; -D flow=FOLDER judges another build
 [vars]

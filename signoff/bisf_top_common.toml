@@ -1,7 +1,6 @@
 # the top's sign-off settings that every speed grade shares; signoff/bisf_top.toml
 # (the specification's 1.0 GHz) and signoff/bisf_top_1g1.toml (the 1.1 GHz grade)
-# include this file beside their limits
-design = "designs/bisf_top.json"
+# include this file beside their limits and their design file
 patience = 4
 
 # the project's models: a write replaces the word, and fakeram7_64x256 ships none
