@@ -36,8 +36,9 @@ flat_reference_timer = openroad -no_init -no_splash -exit $(1)
 FLAT_FIGURES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).figures))
 
 # messages of the top alone that stop it: a constraint that names nothing,
-# and an error
-flat_log_check = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)|\[ERROR ' $(1) \
+# a cell with no library view (the flat sessions' logs pass the layout log
+# check, which stops on these too), and an error
+flat_log_check = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)|\[WARNING STA-(0198|9702)\]|\[ERROR ' $(1) \
   || { echo "$(1): the messages above stop the flow"; false; }
 
 flat_environment = SDC=$(FLAT_SDC) FLAT_THREADS=$(FLAT_THREADS) FLAT_KIT=$(FLAT_KIT) \

@@ -39,11 +39,17 @@ foreach file $inputs {
 # clock gates: the kit's conditions stop the clock at every gate in shift
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit_libs {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
-foreach vt {RVT LVT} {
+# sign-off prepares the sequential cells of the thresholds that a level uses,
+# so a speed grade's SLVT flops come from there and release 1.0 has none; the
+# grade swaps no clock gate, so the kit's own SLVT views serve otherwise
+foreach vt {RVT LVT SLVT} {
   dict for {group release} $kit_libs {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
   set sequential $::env(FLAT_KIT)$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {![file isfile $sequential] && $vt eq "SLVT"} {
+    set sequential $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
   if {![file isfile $sequential]} {
     error "flat timing input $sequential is missing"
   }
