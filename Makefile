@@ -70,7 +70,7 @@ SIGNOFF_OWN_CHECKS = scan-shift-slice scan-shift-unit reset-x reset-x-netlist ch
 # a grade builds release 1.0's layouts first, signs its own off against both
 # sets of limits, and runs the checks that depend on the period at the
 # specification's 1.0 GHz as well
-SIGNOFF_STEPS = $(if $(GRADE),release-layouts views) signoff-slice signoff-top $(if $(GRADE),signoff-spec-slice signoff-spec-top) \
+SIGNOFF_STEPS = $(if $(GRADE),release-layouts grade-imports views) signoff-slice signoff-top $(if $(GRADE),signoff-spec-slice signoff-spec-top) \
   $(SIGNOFF_OWN_CHECKS) $(if $(GRADE),flat-timing-spec check-physical-spec)
 signoff: $(if $(GRADE),,views)
 	@failed=""; \
@@ -98,9 +98,9 @@ signoff-top: gds-top views-slice
 
 # a grade's layouts against the specification's limits at 1.0 GHz as well
 signoff-spec-slice: gds-slice
-	signoff run signoff/bisf_slice.toml -D flow=$(BUILD)/flow --out $(BUILD)/signoff/bisf_slice_spec -j $(SIGNOFF_JOBS)
+	signoff run signoff/bisf_slice.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec --record --out $(BUILD)/signoff/bisf_slice_spec -j $(SIGNOFF_JOBS)
 
 signoff-spec-top: gds-top views-slice
-	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
+	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec --record --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff signoff-slice signoff-top signoff-spec-slice signoff-spec-top flat-timing-spec check-physical-spec

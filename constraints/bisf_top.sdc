@@ -161,10 +161,11 @@ if {$mode ne "shift" && [llength $scan_heads]} {
   # the routed netlist equal to the RTL, which has no scan, with scan_en at 0. the head latches pass on the
   # port's late arrival, so outside shift their setup is left out and their hold kept
   set_false_path -setup -from [get_ports scan_in*]
-  # the same holds for each hop of a chain into a slice, from the top's segment or the slice before. a
-  # slice's timing view written at 909 ps gives its scan inputs 602.7 ps of setup at SS, the head
-  # latch's opening edge, where the view written at 1000 ps gives 148.2 ps against its closing edge,
-  # and the hops then missed by up to 250 ps in func, which no functional data crosses
+  # each hop of a chain into a slice, from the top's segment or the slice before, ends on the slice's
+  # scan_in, which the slice's own equivalence check leaves free with scan_en at 0: no output of the
+  # slice but scan_out depends on it outside shift. a slice view written at 909 ps gives scan_in[2] to
+  # scan_in[7] 602.7 ps of setup at SS, the head latch's opening edge, where one written at 1000 ps
+  # gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func
   set_false_path -setup -to [get_pins u_slice_*/scan_in*]
 }
 

@@ -6,7 +6,8 @@
 # from another register than sign-off's and read the top's ports 20 ps off.
 # GRADE_ECO_STEP setup runs at SS, on ECO_IN in round 1 and on the last
 # round's database after it, and keeps the swaps in SWAP_LIST; hold runs at
-# FF and writes the grade's final database, netlist and DEF
+# FF in the mode of SDC_MODE; final times setup and hold at SS and writes the
+# grade's final database, netlist and DEF
 source flow/load.tcl
 set results $::env(RESULTS)
 set step $::env(GRADE_ECO_STEP)
@@ -17,8 +18,10 @@ if {$first} {
   read_db $::env(ECO_IN)
   # the database holds the masters of release 1.0's thresholds only
   read_lef [glob $platform/lef/asap7sc7p5t_28_SL_1x_*.lef]
-} else {
+} elseif {$step eq "setup" || ($step eq "hold" && ![file exists $results/grade_hold.odb])} {
   read_db $results/grade_setup.odb
+} else {
+  read_db $results/grade_hold.odb
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -64,7 +67,7 @@ if {$step eq "setup"} {
         set inst [[get_property $point pin] instance]
         if {$inst eq "NULL"} continue
         set master [get_property $inst ref_name]
-        if {[string match DLL* $master] || [string match DHL* $master]} continue
+        if {[string match DLL* $master] || [string match DHL* $master] || [string match ICG* $master]} continue
         if {[regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL twin]} {
           dict set cells [get_full_name $inst] $twin
         }
@@ -165,10 +168,26 @@ dict for {name master} $original {
 close $list
 set slvt [llength [lmap {name master} $original {expr {[string match *_SL [get_property [get_cells $name] ref_name]] ? 1 : [continue]}}]]
 puts "cells swapped after the $step step: [dict size $original], $slvt of them to SLVT"
-if {$step eq "setup"} {
-  write_db $results/grade_setup.odb
-} else {
-  write_db $results/6_final.odb
-  write_def $results/final.def
-  write_verilog $results/final.v
+switch $step {
+  setup {
+    write_db $results/grade_setup.odb
+  }
+  hold {
+    write_db $results/grade_hold.odb
+  }
+  final {
+    if {$corner ne "slow"} {
+      error "the final step runs at SS, not $corner"
+    }
+    set worst [sta::worst_slack_cmd max]
+    if {$worst < 0} {
+      error [format "setup at SS is %.1f ps after the hold steps" [expr {$worst * 1e12}]]
+    }
+    write_db $results/6_final.odb
+    write_def $results/final.def
+    write_verilog $results/final.v
+  }
+  default {
+    error "GRADE_ECO_STEP is $step, expected setup, hold or final"
+  }
 }

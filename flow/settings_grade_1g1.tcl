@@ -24,4 +24,4 @@ if {$design eq "bisf_slice"} {
 
 # hold that a swap must leave at SS and FF (ps): the flat unit reads a slice's
 # hold 4 to 6 ps worse than the slice alone
-set grade_hold_margin 5
+set grade_hold_margin 8
