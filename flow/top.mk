@@ -6,10 +6,16 @@
 TOP_SLICE_VIEWS ?= $(SLICE)/views
 TOP_BACKEND_ENV = $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_SCAN_REPORT=$(SLICE)/scan_chains.rpt
 
+# parasitics of a routed top DEF as sign-off's extractor reads them
+define top_rcx
+	DEF=$(1).def BLOCK_LEFS=$(TOP_SLICE_VIEWS)/bisf_slice.lef SPEF=$(1).rcx.spef \
+	  openroad -no_init -no_splash -exit flow/extract_rcx.tcl > $(1).rcx.log 2>&1 || (tail -20 $(1).rcx.log; exit 1)
+endef
+
+ifeq ($(GRADE),)
 # slices on the routing grid, row merges as chains, scan chains, clock trees
 # with setup repair, then hold in scan shift on the estimate; hold in both
 # modes is repaired again on the routed wires (top_hold below)
-ifeq ($(GRADE),)
 cts-top: $(TOP)/4_cts.odb
 $(TOP)/4_cts.odb: $(TOP)/3_place.def $(TOP_SLICE_VIEWS)/bisf_slice.lef $(SLICE)/scan_chains.rpt flow/top_prepare.tcl flow/top_scan_stitch.tcl flow/top_cts.tcl flow/slice_clock.tcl flow/top_clock_report.tcl flow/clock_report.tcl flow/scan_hold.tcl
 	$(call run_stage,top_prepare,$(TOP),$(TOP_BACKEND_ENV))
@@ -46,10 +52,6 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.rcx.spef flow/top_eco.
 
 # hold repaired on sign-off's extraction of the routed wires, in func and
 # then in shift, each on the wires of the stage before
-define top_rcx
-	DEF=$(1).def BLOCK_LEFS=$(TOP_SLICE_VIEWS)/bisf_slice.lef SPEF=$(1).rcx.spef \
-	  openroad -no_init -no_splash -exit flow/extract_rcx.tcl > $(1).rcx.log 2>&1 || (tail -20 $(1).rcx.log; exit 1)
-endef
 $(TOP)/5_3_eco.rcx.spef: $(TOP)/5_3_eco.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
 	$(call top_rcx,$(TOP)/5_3_eco)
 $(TOP)/5_4_hold.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.rcx.spef flow/top_hold.tcl $(route_check)
