@@ -28,8 +28,7 @@ name = "bist"
 sdc = ["constraints/bisf_top.sdc"]
 vars = { SDC_MODE = "bist", CORE_PERIOD = "909" }
 
-# each slice draws the power of its own sign-off run, which its timing view does
-# not state: until the grade's slice has one, release 1.0's 62.8 mW scaled by the
-# clock (1.1 times), an estimate
+# each slice draws the power of its own sign-off run (slice grade-1 at 909 ps,
+# 66.4 mW, of which 56 mW in its SRAMs), which its timing view does not state
 [power.macro_mw]
-bisf_slice = 69.1
+bisf_slice = 66.4
