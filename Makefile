@@ -70,7 +70,7 @@ SIGNOFF_OWN_CHECKS = scan-shift-slice scan-shift-unit reset-x reset-x-netlist ch
 # a grade builds release 1.0's layouts first, signs its own off against both
 # sets of limits, and runs the checks that depend on the period at the
 # specification's 1.0 GHz as well
-SIGNOFF_STEPS = $(if $(GRADE),release-layouts grade-imports views) signoff-slice signoff-top $(if $(GRADE),signoff-spec-slice signoff-spec-top) \
+SIGNOFF_STEPS = $(if $(GRADE),release-layouts grade-imports views signoff-both-slice signoff-both-top,signoff-slice signoff-top) \
   $(SIGNOFF_OWN_CHECKS) $(if $(GRADE),flat-timing-spec check-physical-spec)
 signoff: $(if $(GRADE),,views)
 	@failed=""; \
@@ -80,6 +80,13 @@ signoff: $(if $(GRADE),,views)
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# a grade's level against both sets of limits, side by side
+signoff-both-slice:
+	$(MAKE) --no-print-directory -j 2 signoff-slice signoff-spec-slice SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
+signoff-both-top:
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-spec-top SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
+SIGNOFF_BOTH_JOBS ?= 5
 
 # the checks that depend on the period, on a grade's layouts at 1.0 GHz
 flat-timing-spec:
@@ -103,4 +110,4 @@ signoff-spec-slice: gds-slice
 signoff-spec-top: gds-top views-slice
 	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec --record --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff signoff-slice signoff-top signoff-spec-slice signoff-spec-top flat-timing-spec check-physical-spec
+.PHONY: signoff signoff-slice signoff-top signoff-spec-slice signoff-spec-top signoff-both-slice signoff-both-top flat-timing-spec check-physical-spec

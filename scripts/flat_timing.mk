@@ -1,6 +1,6 @@
 # flat timing of both levels in every mode and at every corner
 BUILD ?= build
-FLAT_MAKE = $(MAKE) --no-print-directory -f scripts/flat_timing.mk
+FLAT_MAKE = $(MAKE) --no-print-directory -f scripts/flat_timing.mk BUILD=$(BUILD)
 
 # the sessions run under a make of this file alone
 ifndef layout
