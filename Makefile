@@ -84,8 +84,10 @@ signoff: $(if $(GRADE),,views)
 # a grade's level against both sets of limits, side by side
 signoff-both-slice:
 	$(MAKE) --no-print-directory -j 2 signoff-slice signoff-spec-slice SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
+# the top's two runs go one after the other: one holds about 11 GB, and a
+# second beside other jobs ran the machine out of memory
 signoff-both-top:
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-spec-top SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
+	$(MAKE) --no-print-directory signoff-top signoff-spec-top
 SIGNOFF_BOTH_JOBS ?= 5
 
 # the checks that depend on the period, on a grade's layouts at 1.0 GHz

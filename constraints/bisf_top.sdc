@@ -165,8 +165,9 @@ if {$mode ne "shift" && [llength $scan_heads]} {
   # scan_in, which the slice's own equivalence check leaves free with scan_en at 0: no output of the
   # slice but scan_out depends on it outside shift. a slice view written at 909 ps gives scan_in[2] to
   # scan_in[7] 602.7 ps of setup at SS, the head latch's opening edge, where one written at 1000 ps
-  # gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func
-  set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+  # gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func. hops that
+  # cross to ring_clk keep their one-cycle bound, against the view's 148.2 ps on ring_clk
+  set_false_path -setup -from [get_clocks clk] -through [get_pins u_slice_*/scan_in*] -to [get_clocks clk]
 }
 
 # asynchronous resets

@@ -5,8 +5,8 @@ source flow/settings_$design.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vts {
-  set tag [dict get {RVT R LVT L SLVT SL} $vt]
+# every threshold, since a speed grade's layouts hold SLVT cells
+foreach tag {R L SL} {
   read_lef [glob $platform/lef/asap7sc7p5t_28_${tag}_1x_*.lef]
 }
 foreach master $macro_masters {

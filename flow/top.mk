@@ -135,9 +135,10 @@ $(HANDOFF)/bisf_top.lef: $(TOP)/final.gds $(TOP)/final.rcx.spef flow/top_views.t
 # whole unit with the SRAMs inside the slices for the README
 PICTURE_LEFS = $(TOP_SLICE_VIEWS)/bisf_slice.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+PICTURE_NAME = $(if $(GRADE),$(GRADE),route)
 pictures: $(SLICE)/final.def $(TOP)/final.def flow/picture.tcl flow/unit_picture.py
-	QT_QPA_PLATFORM=offscreen DESIGN=bisf_slice DEF=$(SLICE)/final.def IMAGE=runs/bisf_slice_route.png openroad -no_init -no_splash -exit flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DESIGN=bisf_top SLICE_VIEWS=$(TOP_SLICE_VIEWS) DEF=$(TOP)/final.def IMAGE=runs/bisf_top_route.png openroad -no_init -no_splash -exit flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/unit_picture.py $(TOP)/final.def $(SLICE)/final.def runs/bisf_unit.png $(PICTURE_LEFS)
+	QT_QPA_PLATFORM=offscreen DESIGN=bisf_slice DEF=$(SLICE)/final.def IMAGE=runs/bisf_slice_$(PICTURE_NAME).png openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=bisf_top SLICE_VIEWS=$(TOP_SLICE_VIEWS) DEF=$(TOP)/final.def IMAGE=runs/bisf_top_$(PICTURE_NAME).png openroad -no_init -no_splash -exit flow/picture.tcl
+	$(if $(GRADE),,QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/unit_picture.py $(TOP)/final.def $(SLICE)/final.def runs/bisf_unit.png $(PICTURE_LEFS))
 
 .PHONY: pictures
