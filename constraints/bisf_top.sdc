@@ -164,10 +164,12 @@ if {$mode ne "shift" && [llength $scan_heads]} {
   # each hop of a chain into a slice, from the top's segment or the slice before, ends on the slice's
   # scan_in, which the slice's own equivalence check leaves free with scan_en at 0: no output of the
   # slice but scan_out depends on it outside shift. a slice view written at 909 ps gives scan_in[2] to
-  # scan_in[7] 602.7 ps of setup at SS, the head latch's opening edge, where one written at 1000 ps
-  # gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func. hops that
-  # cross to ring_clk keep their one-cycle bound, against the view's 148.2 ps on ring_clk
-  set_false_path -setup -from [get_clocks clk] -through [get_pins u_slice_*/scan_in*] -to [get_clocks clk]
+  # scan_in[7] 602.7 ps of setup against clk at SS, the head latch's opening edge, where one written at
+  # 1000 ps gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func.
+  # they get a second cycle, with hold on the first edge; the hops that cross to ring_clk keep their
+  # one-cycle bound, which wins over a multicycle, and a false path ending on these pins matched no path
+  set_multicycle_path 2 -setup -from [get_clocks clk] -to [get_pins u_slice_*/scan_in*]
+  set_multicycle_path 1 -hold -from [get_clocks clk] -to [get_pins u_slice_*/scan_in*]
 }
 
 # asynchronous resets
