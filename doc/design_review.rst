@@ -242,9 +242,9 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - sign-off record of the grade's runs
      - passed: slice grade-1 at 1.0 GHz recorded as ``bisf_slice_1g1_spec`` (SIGNOFF PASS)
    * - 39
-     - The false path on the scan hops into the slices cited the top's equivalence, which holds the slices' ``scan_in`` pins low and so proves nothing about them. The slice view that asks for it depends on the period at which it is written: ``scan_in[2]`` to ``scan_in[7]`` get 602.7 ps of setup at SS from a view written at 909 ps and 148.2 ps from one written at 1000 ps.
+     - The exception on the scan hops into the slices cited the top's equivalence, which holds the slices' ``scan_in`` pins low and so proves nothing about them. The slice view that asks for it depends on the period at which it is written: ``scan_in[2]`` to ``scan_in[7]`` get 602.7 ps of setup at SS from a view written at 909 ps and 148.2 ps from one written at 1000 ps.
      - lesser
-     - The constraint cites the slice's own equivalence, which holds ``scan_en`` at 0 and leaves ``scan_in`` free, so no functional output of the slice depends on it, and it takes only the hops from ``clk`` to ``clk``: a first form on every hop left the hops that cross to ``ring_clk`` without their one-cycle bound, which sign-off's constrained check failed on top grade-1. The integration notes give the view's period dependence.
+     - The constraint cites the slice's own equivalence, which holds ``scan_en`` at 0 and leaves ``scan_in`` free, so no functional output of the slice depends on it, and it gives the hops from ``clk`` to ``clk`` a second cycle, with hold on the first edge. A false path on every hop left the hops that cross to ``ring_clk`` without their one-cycle bound (sign-off's constrained check failed on top grade-1), and one ending on the pins matched no path (its exceptions check failed). The integration notes give the view's period dependence.
      - ``make equiv-views`` (slice), the constraint's reason
      - passed: ``make equiv-views`` on grade-1 (the slice with ``scan_en`` at 0 and ``scan_in`` free); the view's period dependence is in the integration notes, 1.1 GHz grade
    * - 40

@@ -3,7 +3,7 @@ Integration notes
 
 ``bisf_top`` is delivered as one hard block of 815.292 x 366.39 um that contains eight instances of the hard block ``bisf_slice`` (185.814 x 143.1 um). Every external signal port of ``bisf_top`` is on its west edge, and the core clock pin ``clk`` is at the middle of that edge. Signals use M2 to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are specified in the interface specification, and the floorplan and its derivation in the design plan.
 
-This is release 1.0 (commit b203c59). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-3 (flow of commit 41fc9bb) and the top layout spine-27 (flow of commit 2f8a778), as recorded in ``runs/signoff_fifth.rst``. Each table names the runs that it comes from.
+This is release 1.0 (commit b203c59). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-3 (flow of commit 41fc9bb) and the top layout spine-27 (flow of commit 2f8a778), as recorded in ``runs/signoff_fifth.rst``. Each table names the runs that it comes from. The 1.1 GHz grade, which is not yet a release, is described in its own section.
 
 Hand-off views
 --------------
@@ -322,6 +322,40 @@ Each slice has eight chains and the top eight segments of its own. Top chain ``k
 The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-3 and of the whole unit on spine-27, and both pass (``runs/signoff_fifth.rst``).
 
 A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,158 cycles to its last compare by the design plan's count and 5,416 cycles until the slices reopen, against the specification's 20,000. The testbench measures 5,155 cycles from the request (``runs/signoff.csv``), and the gate-level BIST run on route-3 and spine-27 reports a pass for all 88 macros. A core reset aborts a run.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade runs the core clock at 909 ps in ``func`` and ``bist``. Its layouts, slice grade-1 and top grade-1, are release 1.0's with cells swapped to their twins of a lower threshold voltage (``runs/grade_1g1.rst``), so the outlines, pins, supply pins, routing and clock trees are release 1.0's and the abstracts are the same. ``make GRADE=1g1 views`` writes the grade's hand-off views into ``build/1g1/handoff``. Their netlists hold SLVT cells, 1,046 in each slice and 243 at the top, so a chip must read the kit's SLVT views as well. The top's link budgets at the west edge are the same in picoseconds as at 1.0 GHz, and the slice keeps 300 ps of each core-clock port path, which at 909 ps leaves the top 609 ps.
+
+The slice's Liberty model depends on the period at which it is written where a path passes a latch. Written at 909 ps, it gives ``scan_in[2]`` to ``scan_in[7]`` 602.7 ps of setup at SS against the head latch's opening edge, and written at 1000 ps it gives 148.2 ps against its closing edge. Only scan data cross these pins, and outside shift no functional output of the slice depends on them (the slice's equivalence check leaves ``scan_in`` free with ``scan_en`` at 0). The top's constraints therefore give each scan hop from ``clk`` into a slice a second cycle in ``func`` and ``bist``, with hold on the first edge, and a chip that times the unit from the slice's model must do the same. Hops that cross to ``ring_clk`` keep their one-cycle bound.
+
+.. list-table:: The grade against the specification's 1.0 GHz (sign-off of slice and top grade-1)
+   :header-rows: 1
+
+   * - Figure
+     - At 909 ps
+     - At 1.0 GHz
+   * - slice setup and hold (ps)
+     - 0.0 (the head latches, +10.3 on registers), +6.3 at FF
+     - 0.0, +6.3 at FF
+   * - top setup and hold (ps)
+     - +6.2 at SS, +14.1 at FF
+     - setup +97.2 ps, hold +14.1 ps
+   * - slice power (mW, TT, ``+test=workload``)
+     - 66.4
+     - 62.6
+   * - unit power (mW)
+     - 555.6
+     - 525.0
+   * - slice drop, VDD and VSS (%)
+     - 0.358 and 0.455
+     - 0.334 and 0.414
+   * - top drop (%)
+     - 2.069 and 2.280
+     - 1.957 and 2.156
+
+The top's analysis counts each slice at the power of the slice's own sign-off at the same period, 66.4 mW at 909 ps. The SRAM figures are estimates, as at 1.0 GHz.
 
 Open items
 ----------
