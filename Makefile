@@ -12,6 +12,9 @@ BUILD := build
 else ifeq ($(GRADE),1g1)
 BUILD := build/1g1
 export CORE_PERIOD := 909
+# the slice views of a grade are written at its period, and the top's
+# constraints then give the scan hops into the slices a second cycle
+export SCAN_HOP_CYCLES := 2
 export GRADE
 else
 $(error GRADE is $(GRADE), expected nothing or 1g1)
@@ -110,6 +113,6 @@ signoff-spec-slice: gds-slice
 	signoff run signoff/bisf_slice.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec --record --out $(BUILD)/signoff/bisf_slice_spec -j $(SIGNOFF_JOBS)
 
 signoff-spec-top: gds-top views-slice
-	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec --record --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
+	signoff run signoff/bisf_top.toml -D flow=$(BUILD)/flow -D record_suffix=_$(GRADE)_spec -D scan_hop_cycles=$(SCAN_HOP_CYCLES) --record --out $(BUILD)/signoff/bisf_top_spec -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff signoff-slice signoff-top signoff-spec-slice signoff-spec-top signoff-both-slice signoff-both-top flat-timing-spec check-physical-spec

@@ -56,6 +56,6 @@ $(TOP)/final.def: $(RELEASE_TOP)/6_final.odb $(TOP)/release.rcx.spef constraints
 
 # release 1.0's layouts and the parasitics that the swap reads, built without the grade
 release-layouts:
-	env -u GRADE -u CORE_PERIOD $(MAKE) --no-print-directory GRADE= gds-slice gds-top views-slice
+	env -u GRADE -u CORE_PERIOD -u SCAN_HOP_CYCLES $(MAKE) --no-print-directory GRADE= gds-slice gds-top views-slice
 
 .PHONY: release-layouts grade-imports

@@ -4,10 +4,13 @@ design = "designs/bisf_top.json"
 # a speed grade's layouts judged at 1.0 GHz record under a name of their own
 name = "bisf_top$record_suffix"
 
-# layout results; -D flow=FOLDER judges another build
+# layout results; -D flow=FOLDER judges another build. a speed grade's
+# layouts carry slice views written at its period, whose scan hops take a
+# second cycle in the constraints: -D scan_hop_cycles=2 with them
 [vars]
 flow = "build/flow"
 record_suffix = ""
+scan_hop_cycles = "1"
 
 [files]
 synth = "$flow/bisf_top/synth.v"
@@ -17,7 +20,7 @@ gds = "$flow/bisf_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bisf_top.sdc"]
-vars = { SDC_MODE = "func", CORE_PERIOD = "1000" }
+vars = { SDC_MODE = "func", CORE_PERIOD = "1000", SCAN_HOP_CYCLES = "$scan_hop_cycles" }
 
 [[mode]]
 name = "shift"
@@ -27,7 +30,7 @@ vars = { SDC_MODE = "shift" }
 [[mode]]
 name = "bist"
 sdc = ["constraints/bisf_top.sdc"]
-vars = { SDC_MODE = "bist", CORE_PERIOD = "1000" }
+vars = { SDC_MODE = "bist", CORE_PERIOD = "1000", SCAN_HOP_CYCLES = "$scan_hop_cycles" }
 
 # each slice draws the power of its own sign-off run (route-2, 62.8 mW, of
 # which 53 mW in its SRAMs), which its timing view does not state

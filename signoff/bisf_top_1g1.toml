@@ -16,7 +16,7 @@ gds = "$flow/bisf_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bisf_top.sdc"]
-vars = { SDC_MODE = "func", CORE_PERIOD = "909" }
+vars = { SDC_MODE = "func", CORE_PERIOD = "909", SCAN_HOP_CYCLES = "2" }
 
 [[mode]]
 name = "shift"
@@ -26,7 +26,7 @@ vars = { SDC_MODE = "shift" }
 [[mode]]
 name = "bist"
 sdc = ["constraints/bisf_top.sdc"]
-vars = { SDC_MODE = "bist", CORE_PERIOD = "909" }
+vars = { SDC_MODE = "bist", CORE_PERIOD = "909", SCAN_HOP_CYCLES = "2" }
 
 # each slice draws the power of its own sign-off run (slice grade-1 at 909 ps,
 # 66.4 mW, of which 56 mW in its SRAMs), which its timing view does not state
