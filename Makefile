@@ -84,13 +84,15 @@ signoff: $(if $(GRADE),,views)
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# a grade's level against both sets of limits, side by side
+# a grade's level against both sets of limits, side by side; each run goes
+# on when the other fails, since a grade that misses its own period is still
+# released on passing the specification's limits
 signoff-both-slice:
-	$(MAKE) --no-print-directory -j 2 signoff-slice signoff-spec-slice SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
+	$(MAKE) --no-print-directory -k -j 2 signoff-slice signoff-spec-slice SIGNOFF_JOBS=$(SIGNOFF_BOTH_JOBS)
 # the top's two runs go one after the other: one holds about 11 GB, and a
 # second beside other jobs ran the machine out of memory
 signoff-both-top:
-	$(MAKE) --no-print-directory signoff-top signoff-spec-top
+	$(MAKE) --no-print-directory -k signoff-top signoff-spec-top
 SIGNOFF_BOTH_JOBS ?= 5
 
 # the checks that depend on the period, on a grade's layouts at 1.0 GHz

@@ -54,8 +54,21 @@ $(SLICE)/final.def: $(RELEASE_SLICE)/6_final.odb $(SLICE)/release.rcx.spef const
 $(TOP)/final.def: $(RELEASE_TOP)/6_final.odb $(TOP)/release.rcx.spef constraints/bisf_top.sdc $(TOP_SLICE_VIEWS)/bisf_slice.lef flow/grade_eco.tcl flow/settings_grade_$(GRADE).tcl
 	$(call grade_eco,$(TOP),$(TOP_BACKEND_ENV) ECO_IN=$(RELEASE_TOP)/6_final.odb RCX_SPEF=$(TOP)/release.rcx.spef)
 
-# release 1.0's layouts and the parasitics that the swap reads, built without the grade
+# release 1.0's layouts and the parasitics that the swap reads, built without
+# the grade, then held to release 1.0's own: the DEF digests of slice route-3
+# and top spine-27 as the release build wrote them (runs/grade_gap.rst). a
+# change to release 1.0's flow or constraints that moves a cell fails here,
+# before the swap starts from another layout
+RELEASE_DIGESTS := bisf_slice:04c965483f4217682a98aaf18809d50b bisf_top:de1f85cab35e55935e21e1b0e891ee0b
 release-layouts:
 	env -u GRADE -u CORE_PERIOD -u SCAN_HOP_CYCLES $(MAKE) --no-print-directory GRADE= gds-slice gds-top views-slice
+	$(MAKE) --no-print-directory check-release-layouts
+check-release-layouts:
+	@for pair in $(RELEASE_DIGESTS); do \
+	  level=$${pair%%:*}; want=$${pair#*:}; \
+	  got=$$(md5sum < $(RELEASE_FLOW)/$$level/final.def | cut -d' ' -f1) || exit 1; \
+	  if [ "$$got" != "$$want" ]; then echo "FAIL check-release-layouts: $(RELEASE_FLOW)/$$level/final.def has md5 $$got, release 1.0's is $$want"; exit 1; fi; \
+	  echo "PASS check-release-layouts: $$level is release 1.0's ($$want)"; \
+	done
 
-.PHONY: release-layouts grade-imports
+.PHONY: release-layouts grade-imports check-release-layouts
