@@ -253,3 +253,9 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - 8 ps of margin, hold at FF in ``func`` and ``shift``, then setup and hold at SS on the result, which stops the flow on a setup miss.
      - the grade's flow logs, ``make flat-timing`` on the grade
      - passed: the grade's flow logs (the slice gave one swap back at FF in ``func``, none in ``shift``; setup at SS after the hold steps +7.9 ps at the top in the layout tool's reading), flat hold +6 ps at FF at 909 ps
+   * - 41
+     - A clean build of the grade rebuilt release 1.0's top under the scan-hop exception that the grade had added to the top's constraints. The repair after the clock tree took another course, and the top had 39,281 cells in place of 37,341. The swap on that top left ``hrd_valid`` to the read head's clock gate 1.5 ps short at 909 ps in sign-off.
+     - serious
+     - The second cycle applies only with a grade's slice views (``SCAN_HOP_CYCLES`` 2), and release 1.0's build keeps its one-cycle bound. ``make check-release-layouts`` holds release 1.0's DEFs to their digests before the swap.
+     - ``make check-release-layouts``, ``make signoff GRADE=1g1`` from a clean checkout
+     - passed: build of 2bb220d from an empty folder (release 1.0's DEFs and grade-1's signed-off DEFs, each equal to its digest); the check fails on the clean build of 098eebd (``runs/grade_clean_build.rst``)

@@ -328,7 +328,7 @@ A memory BIST run is started over the register ring by a write of 1 to bit 0 of 
 
 The 1.1 GHz grade runs the core clock at 909 ps in ``func`` and ``bist``. Its layouts, slice grade-1 and top grade-1, are release 1.0's with cells swapped to their twins of a lower threshold voltage (``runs/grade_1g1.rst``), so the outlines, pins, supply pins, routing and clock trees are release 1.0's and the abstracts are the same. ``make GRADE=1g1 views`` writes the grade's hand-off views into ``build/1g1/handoff``. Their netlists hold SLVT cells, 1,046 in each slice and 243 at the top, so a chip must read the kit's SLVT views as well. The top's link budgets at the west edge are the same in picoseconds as at 1.0 GHz, and the slice keeps 300 ps of each core-clock port path, which at 909 ps leaves the top 609 ps.
 
-The slice's Liberty model depends on the period at which it is written where a path passes a latch. Written at 909 ps, it gives ``scan_in[2]`` to ``scan_in[7]`` 602.7 ps of setup at SS against the head latch's opening edge, and written at 1000 ps it gives 148.2 ps against its closing edge. Only scan data cross these pins, and outside shift no functional output of the slice depends on them (the slice's equivalence check leaves ``scan_in`` free with ``scan_en`` at 0). The top's constraints therefore give each scan hop from ``clk`` into a slice a second cycle in ``func`` and ``bist``, with hold on the first edge, and a chip that times the unit from the slice's model must do the same. Hops that cross to ``ring_clk`` keep their one-cycle bound.
+The slice's Liberty model depends on the period at which it is written where a path passes a latch. Written at 909 ps, it gives ``scan_in[2]`` to ``scan_in[7]`` 602.7 ps of setup at SS against the head latch's opening edge, and written at 1000 ps it gives 148.2 ps against its closing edge. Only scan data cross these pins, and outside shift no functional output of the slice depends on them (the slice's equivalence check leaves ``scan_in`` free with ``scan_en`` at 0). With the grade's slice model, the top's constraints therefore give each scan hop from ``clk`` into a slice a second cycle in ``func`` and ``bist``, with hold on the first edge (``SCAN_HOP_CYCLES`` 2, which the grade's build and sign-off set), and a chip that times the unit from that model must do the same. Hops that cross to ``ring_clk`` keep their one-cycle bound. Release 1.0's model, written at 1000 ps, meets the hops in one cycle, and release 1.0's constraints keep that bound.
 
 .. list-table:: The grade against the specification's 1.0 GHz (sign-off of slice and top grade-1)
    :header-rows: 1

@@ -143,4 +143,4 @@ The bench at 909 ps takes 35.204 GB/s on filter misses and on snooped lines, aga
 
 Own checks on grade-1, all passed: flat timing in all 9 sessions at 909 ps and at 1000 ps (setup 0.0 ps at SS, the head latches; ports +3 ps and +94 ps; hold +6 ps at FF), ``make check-clock`` (top skew 27.3 ps, offset 55.8 ps against 73.4 ps), ``make check-cells-slice`` and ``check-cells-top`` (2.1% and 0.7% SLVT), ``make check-outline``, ``make check-channels``, ``make check-floorplan-slice``, ``make scan-shift-slice`` and ``make scan-shift-unit``, ``make reset-x-netlist``, ``make gate-bist`` at 909 ps (88 of 88 macros in 5,155 cycles), ``make check-views`` and ``make equiv-views`` on the grade's hand-off views, ``make check-ir-sum`` (the slice and the top together: 2.427% on VDD and 2.735% on VSS at 909 ps, 2.292% and 2.570% at 1.0 GHz) and ``make check-sram-bars`` (every one of the 10,285 markers of each top run on an SRAM bar). The RTL's own checks (``make reset-x``, the models) do not depend on the layout and were not run again.
 
-Not run on the grade in this record: the full ``make signoff GRADE=1g1`` from a clean checkout, which rebuilds release 1.0 first.
+Not run on the grade in this record: the full ``make signoff GRADE=1g1`` from a clean checkout, which rebuilds release 1.0 first. Its first run, of 098eebd, rebuilt another release top, because the scan-hop exception applied to release 1.0's build as well. Since 2bb220d the exception applies only with a grade's slice views, and a build from an empty folder gives the layouts above (``grade_clean_build.rst``).
