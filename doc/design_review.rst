@@ -258,4 +258,4 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - serious
      - The second cycle applies only with a grade's slice views (``SCAN_HOP_CYCLES`` 2), and release 1.0's build keeps its one-cycle bound. ``make check-release-layouts`` holds release 1.0's DEFs to their digests before the swap.
      - ``make check-release-layouts``, ``make signoff GRADE=1g1`` from a clean checkout
-     - passed: build of 2bb220d from an empty folder (release 1.0's DEFs and grade-1's signed-off DEFs, each equal to its digest); the check fails on the clean build of 098eebd (``runs/grade_clean_build.rst``)
+     - passed: build of 2bb220d from an empty folder and its run from a clean checkout (``make check-release-layouts`` passed, and grade-1's DEFs and sign-off figures came out as signed off); the check fails on the clean build of 098eebd (``runs/grade_clean_build.rst``, ``runs/grade_release_run.rst``)
