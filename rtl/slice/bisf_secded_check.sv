@@ -1,5 +1,5 @@
 module bisf_secded_check (
-  // bits 63:60 are written zero and not covered
+  // bits 63:60 are not covered: they hold the valid flag's copies
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] word,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -46,6 +46,8 @@ module bisf_secded_encode (
 
   assign check[6] = ^(data & OVERALL);
 
-  assign word = {4'b0000, check, data};
+  // bits 63:60 carry no code: four copies of the valid flag (state not I) as
+  // written, which a double-bit error in the coded bits 59:0 leaves intact
+  assign word = {{4{data[52:51] != 2'd0}}, check, data};
 
 endmodule

@@ -131,12 +131,16 @@ module bisf_sf_decide (
   logic [7:0] l2_unknown;
   logic [7:0][6:0] l2_syndrome;
   logic [7:0] l2_error;
+  logic [7:0] l2_written_valid;
 
   for (genvar w = 0; w < 8; w++) begin : g_compare
     assign l2_valid_way[w] = (rdata[w][52:51] != 2'd0);
     assign l2_unknown[w] = (rdata[w][52:51] == STATE_U);
     assign l2_hit[w] = l2_valid_way[w] & ~l2_unknown[w] & (rdata[w][34:0] == l2_tag);
     assign l2_error[w] = (l2_syndrome[w] != '0);
+    // the way held a valid entry as last written: three or more of the four
+    // uncoded copies of the valid flag set
+    assign l2_written_valid[w] = (4'(rdata[w][60]) + 4'(rdata[w][61]) + 4'(rdata[w][62]) + 4'(rdata[w][63])) >= 4'd3;
 
     bisf_secded_check u_check (
       .word     (rdata[w]),
@@ -179,7 +183,8 @@ module bisf_sf_decide (
   logic [7:0] s3_unfixed;
   logic [7:0] s3_single;
   logic [7:0] s3_double;
-  logic [7:0] s3_raw_invalid;
+  logic [7:0] s3_written_valid;
+  logic [7:0] s3_new_entry;
 
   // correction of one way per extra cycle, on the words held in the l2 register
   logic [7:0] fix_onehot;
@@ -244,6 +249,7 @@ module bisf_sf_decide (
     s3_check <= '{rdata[7][59:53], rdata[6][59:53], rdata[5][59:53], rdata[4][59:53],
                   rdata[3][59:53], rdata[2][59:53], rdata[1][59:53], rdata[0][59:53]};
     s3_syndrome <= l2_syndrome;
+    s3_written_valid <= l2_written_valid;
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_word
@@ -285,7 +291,9 @@ module bisf_sf_decide (
           s3_unknown[w] <= fix_unknown;
           s3_single[w] <= fix_single;
           s3_double[w] <= fix_double;
-          s3_raw_invalid[w] <= (fix_raw[52:51] == 2'd0);
+          // a U way counts as a new entry unless the way held one as written:
+          // the fields of an uncorrectable word cannot tell
+          s3_new_entry[w] <= ~s3_written_valid[w];
         end
       end
     end else if (l2_advance) begin
@@ -294,7 +302,7 @@ module bisf_sf_decide (
       s3_unknown <= l2_unknown;
       s3_single <= '0;
       s3_double <= '0;
-      s3_raw_invalid <= '0;
+      s3_new_entry <= '0;
     end
   end
 
@@ -442,7 +450,7 @@ module bisf_sf_decide (
   assign back_onehot = lowest(back_mask);
   assign back_write = (back_mask != '0) & ~(dec_write & (back_onehot == dec_onehot));
   assign back_word = select8(back_onehot, s3_word);
-  assign back_inc = |(back_onehot & s3_double & s3_raw_invalid);
+  assign back_inc = |(back_onehot & s3_double & s3_new_entry);
 
   // every write of l3 is reserved by closing l0 in the decision cycle
   assign block = decide_now & (s3_read | s3_error);

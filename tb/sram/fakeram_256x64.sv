@@ -10,7 +10,8 @@ module fakeram_256x64 (
   logic [63:0] mem [256];
 
   // +stuck_way=PATH: the last bit of the last word of the macro at PATH stores one,
-  // a cell that no function uses and only the memory BIST finds
+  // one of the valid flag's four copies, whose flip changes no function, so that
+  // only the memory BIST finds it
   logic [63:0] stuck_cell;
   string cell_path = $sformatf("%m");
   string target;

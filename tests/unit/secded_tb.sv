@@ -60,12 +60,12 @@ module secded_tb;
     errors = 0;
     checks = 0;
 
-    // clean words, and the four uncovered bits
+    // clean words, the valid flag's four copies in the uncovered bits, and a flip there
     for (int n = 0; n < 200; n++) begin
       data = random_data();
       error_mask = '0;
       #1;
-      if (word[63:60] !== 4'b0000) begin
+      if (word[63:60] !== {4{data[52:51] != 2'd0}}) begin
         errors++;
       end
       expect_result("clean", data, 1'b0, 1'b0);
