@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Markers of a DRC rule that all lie on the pin shapes of black-box SRAMs.
+"""A DRC violations list whose every marker is of one rule and lies on the pin
+shapes of black-box SRAMs.
 
 The SRAMs have no layout, so a via drawn onto an SRAM's M4 supply bar stands
 alone in the GDS and its enclosure can break a width rule that the bar, once
-present, would hide. This check reads the rule's markers from sign-off's
-violations list and passes only if every one of them lies on an M4 pin shape
-of an SRAM, placed as the GDS places the SRAM's (empty) cell.
+present, would hide. This check reads every marker of sign-off's violations
+list and passes only if each one is of that rule and lies on an M4 pin shape
+of an SRAM, placed as the GDS places the SRAM's (empty) cell. A marker of any
+other rule fails.
 """
 import argparse
 import re
@@ -59,10 +61,10 @@ def placed_pins(layout, cell, trans, pins, region):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0], epilog="Exit status: 0 all markers on SRAM pins, 1 otherwise or on unreadable input.")
+    parser = argparse.ArgumentParser(description=" ".join(__doc__.split("\n\n")[0].split()), epilog="Exit status: 0 every marker of the rule and on SRAM pins, 1 otherwise or on unreadable input.")
     parser.add_argument("--gds", required=True, help="the level's GDS, as sign-off read it")
     parser.add_argument("--violations", required=True, help="sign-off's drc/violations.txt (RULE x1 y1 x2 y2, microns)")
-    parser.add_argument("--rule", required=True, help="the rule whose markers are judged")
+    parser.add_argument("--rule", required=True, help="the one rule whose markers may stand, on SRAM pins")
     parser.add_argument("--lef", action="append", required=True, help="LEF of a black-box SRAM (repeat)")
     parser.add_argument("--layer", default="M4", help="LEF layer of the pin shapes")
     args = parser.parse_args()
@@ -85,12 +87,14 @@ def main():
         return 1
 
     markers = []
+    other_rules = {}
     for number, line in enumerate(open(args.violations), 1):
         words = line.split()
         if len(words) != 5:
             print(f"FAIL sram_bars: {args.violations}:{number}: cannot read '{line.strip()}'")
             return 1
         if words[0] != args.rule:
+            other_rules.setdefault(words[0], []).append(number)
             continue
         try:
             x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in words[1:])
@@ -108,11 +112,18 @@ def main():
         if not (db.Region(thin) - grown).is_empty():
             off.append(number)
 
-    print(f"{len(markers)} markers of {args.rule} read from {args.violations}; {len(region)} merged SRAM {args.layer} pin shapes placed")
+    other_count = sum(len(lines) for lines in other_rules.values())
+    print(f"{len(markers) + other_count} markers read from {args.violations}, {len(markers)} of {args.rule}; {len(region)} merged SRAM {args.layer} pin shapes placed")
+    failed = False
+    for rule, lines in sorted(other_rules.items()):
+        print(f"FAIL sram_bars: {len(lines)} markers of {rule}, a rule other than {args.rule} (first at line {lines[0]} of {args.violations})")
+        failed = True
     if off:
         print(f"FAIL sram_bars: {len(off)} markers of {args.rule} lie off the SRAMs' pins (first at line {off[0]} of {args.violations})")
+        failed = True
+    if failed:
         return 1
-    print(f"PASS sram_bars: every marker of {args.rule} lies on an SRAM's {args.layer} pin shape")
+    print(f"PASS sram_bars: every marker is of {args.rule} and lies on an SRAM's {args.layer} pin shape")
     return 0
 
 

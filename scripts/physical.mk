@@ -137,7 +137,7 @@ check-sram-bars: check-sram-bars-cases
 	$(sram_bars) --gds $(SRAM_BARS_GDS) --violations $(SRAM_BARS_DRC)
 
 # one SRAM cell placed mirrored: a marker on its supply bar passes, one beside
-# it fails
+# it fails, and markers of other rules fail beside one on the bar
 check-sram-bars-cases:
 	@mkdir -p $(BUILD)/checks/sram_bars
 	@python3 tests/cases/sram_bars_layout.py $(BUILD)/checks/sram_bars/case.gds
@@ -147,6 +147,11 @@ check-sram-bars-cases:
 	  status=$$?; \
 	  if [ $$status -ne 1 ] || ! echo "$$result" | grep -q "^FAIL sram_bars:"; then echo "FAIL check-sram-bars-cases: a marker off the SRAM gave exit $$status"; exit 1; fi; \
 	  echo "PASS check-sram-bars-cases: the marker off the SRAM's pins was refused"
+	@result=$$($(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_other_rule.txt); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || [ $$(echo "$$result" | grep -c "^FAIL sram_bars: 1 markers of .*, a rule other than M4.W.3") -ne 2 ]; then \
+	    echo "FAIL check-sram-bars-cases: markers of two other rules gave exit $$status"; exit 1; fi; \
+	  echo "PASS check-sram-bars-cases: the markers of other rules were refused"
 
 # every case first, then the checks on the levels as they stand
 # hold buffers of the final databases by path class (reported, not judged)
