@@ -187,12 +187,12 @@ Both reset ports are active low and assert asynchronously. The top synchronizes 
      - After release
    * - ``rst_n``
      - 64 cycles of ``clk``, with both clocks running
-     - Clears every tracker, queue, credit counter, arbiter, error counter and configuration register of the core domain, aborts a memory BIST run and empties the filter. It leaves the held read data of the ring nodes, and advances the BITag epoch by one (to 0 if the ring is in reset too).
-     - Every slice writes its 256 sets invalid (256 cycles), and only then does the unit return its initial credits, one per cycle.
+     - Clears every tracker, queue, credit counter, arbiter, error counter and configuration register of the core domain, aborts a memory BIST run and empties the filter. It leaves the held read data of the ring nodes, and advances the BITag epoch by one (to 0 if it overlaps a ring reset).
+     - The unit returns its ``wreq_``, ``hrd_`` and ``birsp_`` credits one per cycle from the fourth cycle after ``rst_n`` rises. Every slice writes its 256 sets invalid (256 cycles), and requests sent on those credits wait in the ingress until then.
    * - ``ring_rst_n``
      - 8 cycles of ``ring_clk``, with ``ring_clk`` running
      - Clears the ring nodes and the ring master. Core operation and core registers are not affected. A ring access in progress is performed in the core or not at all, and its response is lost.
-     - ``ring_in_valid`` is ignored and ``ring_out_valid`` is low for three cycles of ``ring_clk``. A flit is accepted from the fourth cycle.
+     - ``ring_out_valid`` is low for three cycles of ``ring_clk``. A flit sampled at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` rises is ignored, one sampled at the fifth or later is accepted, and one at the fourth may be either.
 
 The two resets may overlap in any way, so the chip need keep no order of assertion or release between them. No port accepts a transfer while the logic behind it is in reset: during a core reset and until the credits return, every credit output is low and every ``valid`` input is ignored. A core reset empties the filter, so no host may hold a line of the memory that this unit guards when ``rst_n`` is asserted. The system must flush or invalidate every host's copies first, or a later peer write to such a line commits with no BISnp.
 
@@ -200,7 +200,7 @@ Link partners
 ~~~~~~~~~~~~~
 
 * A partner that sends to the unit (``wreq_``, ``hrd_``, ``birsp_``) starts with zero credits after every core reset of the unit, drops any credits that it held when the reset was asserted, and sends only on credits that the unit has returned since the reset ended.
-* A partner that receives from the unit (``cmt_``, ``bisnp_``, ``cpl_``) returns its credits again after every core reset of the unit, because the unit's counters start from zero and it sends nothing before the first credit arrives.
+* A partner that receives from the unit (``cmt_``, ``bisnp_``, ``cpl_``) returns its credits again after every core reset of the unit, because the unit's counters start from zero and it sends nothing before the first credit arrives. After a core reset, a partner returns its first credit no earlier than the cycle in which the unit's first credit appears on ``wreq_credit``. Credits returned earlier may be lost.
 * Every host named in a BISnp answers exactly once, with the BISnp's BITag.
 * A BIRsp to a BISnp sent before a core reset must reach ``birsp_`` before the fourth core reset after that BISnp. The 2-bit epoch in the BITag drops responses from the three previous epochs only.
 * A host uses its copy of a line only after the unit's read-tracked completion for its read.
@@ -321,7 +321,7 @@ Each slice has eight chains and the top eight segments of its own. Top chain ``k
 
 The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-3 and of the whole unit on spine-27, and both pass (``runs/signoff_fifth.rst``).
 
-A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,158 cycles to its last compare by the design plan's count and 5,416 cycles until the slices reopen, against the specification's 20,000. The testbench measures 5,155 cycles from the request (``runs/signoff.csv``), and the gate-level BIST run on route-3 and spine-27 reports a pass for all 88 macros. A core reset aborts a run.
+A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,418 cycles from the request until the slices reopen, against the specification's 20,000, and the gate-level BIST run on route-3 and spine-27 reports a pass for all 88 macros. A core reset aborts a run.
 
 1.1 GHz grade
 -------------

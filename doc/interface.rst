@@ -28,7 +28,7 @@ A core reset alone clears every tracker, queue, credit counter, arbiter, error c
 
 A ring reset alone clears the ring nodes and the ring master. Core operation and core registers are not affected. A ring access in progress is either performed in the core or not at all, and its response is lost.
 
-No port accepts a transfer while the logic behind it is in reset. During a core reset, and until the unit returns credits after it, every credit output is low and every ``valid`` input is ignored. During a ring reset, and for the first three ``ring_clk`` cycles after ``ring_rst_n`` rises, ``ring_in_valid`` is ignored and ``ring_out_valid`` is low. A ring flit is accepted from the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises.
+No port accepts a transfer while the logic behind it is in reset. During a core reset, and until the unit returns credits after it, every credit output is low and every ``valid`` input is ignored. Valid outputs are low from the third cycle of a core reset, the cycle in which ``rst_n`` falls counted as the first. A transfer in the first two may be taken or dropped, and the memory port drops a commit whose beat 1 does not follow. During a ring reset, and for the first three ``ring_clk`` cycles after ``ring_rst_n`` rises, ``ring_out_valid`` is low and ``ring_in_valid`` is ignored. A flit sampled at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` rises is ignored, one sampled at the fifth or later is accepted, and one at the fourth may be either.
 
 Links
 -----
@@ -51,7 +51,7 @@ Every link is credit based. The receiver returns one credit, as a one-cycle puls
      - response, per lane
      - 4
 
-The unit spends credits that the memory port (``cmt_credit``, per beat), the BISnp receiver (``bisnp_credit``, per message) and the completion receiver (``cpl_credit``, per lane and completion) return. It sends nothing on a link before it has received a credit. A partner never has more than 64 credits of one link or lane outstanding with the unit.
+The unit spends credits that the memory port (``cmt_credit``, per beat), the BISnp receiver (``bisnp_credit``, per message) and the completion receiver (``cpl_credit``, per lane and completion) return. It sends nothing on a link before it has received a credit. After a core reset, a partner returns its first credit no earlier than the cycle in which the unit's first credit appears on ``wreq_credit``. Credits returned earlier may be lost. A partner never has more than 64 credits of one link or lane outstanding with the unit.
 
 Write requests
 ~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ One message goes to every host named in ``bisnp_hosts``. Each named host must an
 
 A tracker has at most one BISnp outstanding. Trackers 0 to 27 are write trackers (``TRACKERS`` is 28), 32 to 39 read trackers.
 
-The epoch is a 2-bit value. A core reset alone advances it by one. A core reset during which ``ring_rst_n`` is also low (a reset of the whole unit, as at power-up) sets it to 0, and the link partners must then be reset too. A BIRsp whose epoch differs from the current one is dropped and counted in ``STALE_RESPONSES``. A response delayed over four or more core resets is not caught.
+The epoch is a 2-bit value. A core reset alone advances it by one. A core reset that overlaps a ring reset at any time (a reset of the whole unit, as at power-up) sets it to 0, and the link partners must then be reset too. Resets less than three cycles of ``clk`` apart may count as overlapping. A BIRsp whose epoch differs from the current one is dropped and counted in ``STALE_RESPONSES``. A response delayed over four or more core resets is not caught.
 
 BIRsp
 ~~~~~
@@ -180,7 +180,7 @@ BIRsp
 
 The eight lanes are independent and equal. The unit accepts every response that a lane delivers, up to eight per cycle, in the cycle after it arrives, so a lane never backs up.
 
-A response is a protocol error when its BITag names a tracker that is not waiting for BIRsp, or a host that the tracker is not waiting for. It is dropped and counted in the slice's ``PROTOCOL_ERRORS``. When two lanes deliver responses from the same host to the same tracker in one cycle, one of them is taken and the other counts as a protocol error. An RspS that answers a BISnpInv counts as a protocol error and is otherwise taken as RspI.
+A response is a protocol error when its BITag names a tracker that is not waiting for BIRsp, or a host that the tracker is not waiting for. It is dropped and counted in the slice's ``PROTOCOL_ERRORS``. When two lanes deliver responses from the same host to the same tracker in one cycle, one of them is taken and the other counts as a protocol error. An RspS that answers a BISnpInv counts as a protocol error and is otherwise taken as RspI. A response to a tracker whose BISnp has not yet left the unit may be taken or counted as a protocol error.
 
 Host reads
 ~~~~~~~~~~
@@ -316,7 +316,7 @@ Errors
 
 Each filter word carries SEC-DED over its 60 used bits. A single-bit error is corrected, the lookup decides on the corrected word, the corrected word is written back, and ``ECC_CORRECTED`` counts it. A lookup that meets a single-bit error takes one extra cycle and never stalls the set beyond that. A word with a double-bit error may carry a wrong tag, so the line that it tracked and its holders are unknown. The lookup that meets it counts it in ``ECC_UNCORRECTABLE`` and rewrites the way, unless another request holds it, as a clean word in state U (state code 3): valid, with all 16 hosts as sharers, matching every line of its set. A U way stays until the filter is initialized after a core reset: it is never invalidated, evicted or allocated, and it counts in ``VALID_COUNT``. While a set holds a U way, every write to a line of the set sends BISnpInv to all 16 hosts before it commits, an own read sends BISnpInv to every host but the reader, and a shared read sends BISnpData to every host but the reader. A host read then needs no way of its own. A valid way of its own line, if there is one, is updated as usual. Every lookup that meets an uncorrectable word counts.
 
-``ERR_INJECT`` flips one or two chosen bits of the next word that the slice writes to any way of its filter (for test).
+``ERR_INJECT`` flips one or two chosen bits of the next word that a lookup or an update writes to any way of the filter (for test). The filter initialization and the memory BIST march write no such word and leave the register armed.
 
 Register ring
 -------------
@@ -358,7 +358,7 @@ All four are on ``ring_clk``. The ring is a chain of nodes: the top's own regist
    * - 7:0
      - Register address.
 
-The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data or the written data. The data flit of an error response is 0. The hop field of a response carries no meaning. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide.
+The data flit of a write request holds the data; that of a read request is ignored. A node passes a request with a nonzero hop count on with the count decremented, and passes responses unchanged, each with one ``ring_clk`` of delay. The target replaces the request with its response: the same header with kind 10 or 11, the error bit, and the same address, followed by the read data or the written data. The data flit of an error response is 0. The hop field of a response carries no meaning. A request that is still unanswered after slice 7 (a hop count of 9 or more) returns as an error response with data 0. An access to an unmapped address, or a write to a read-only register, returns an error response and changes nothing. Every register is 16 bits wide. A register reads 0 in the bits that it does not name and ignores them on a write.
 
 A node performs the access in the core domain through a request and acknowledge handshake. The round trip of an access is about 10 ``ring_clk`` cycles plus one per node passed.
 
@@ -428,7 +428,7 @@ Slice registers (hop 1 to 8)
    * - 0x05
      - ``ERR_INJECT``
      - read, write
-     - Bit 0 armed (clears itself when the flip is applied), bits 6:1 first bit index, bits 12:7 second bit index, bit 13 flip both bits (otherwise only the first). Bits 63:60 of a word carry no code, so a flip there is not an error.
+     - Bit 0 armed (clears itself when the flip is applied), bits 6:1 first bit index, bits 12:7 second bit index, bit 13 flip both bits (otherwise only the first). With both indexes equal and bit 13 set, the bit is flipped once. Bits 63:60 of a word carry no code, so a flip there is not an error.
    * - 0x06
      - ``BIST_RESULT``
      - read
@@ -436,12 +436,12 @@ Slice registers (hop 1 to 8)
    * - 0x07
      - ``TRACKER_LIMIT``
      - read, write
-     - Bits 5:0: write trackers in use, 1 to ``TRACKERS`` (28). Reset value 28. A written value outside that range is taken as 28. Lowering it does not free active trackers.
+     - Bits 5:0: write trackers in use, 1 to ``TRACKERS`` (28). Reset value 28. A value written to bits 5:0 outside that range is taken as 28. Lowering it does not free active trackers.
 
 Memory BIST
 -----------
 
-A write of 1 to bit 0 of ``BIST_CONTROL`` requests a run. The top then closes L0 to new requests and stops payload writes in every slice, waits 32 cycles for accepted work to drain, and samples each slice's idle status. If any slice is not idle (an active tracker or a valid filter entry remains), the slices reopen and the request is refused (bit 2). Otherwise the march runs over every macro, the filter of every slice is initialized again (256 cycles), and the slices reopen (bit 1). Requests that arrive meanwhile wait in the ingress queues on the credits that their senders already hold, and are served after the slices reopen. Host read and write traffic therefore never meets a march.
+A write of 1 to bit 0 of ``BIST_CONTROL`` requests a run. The top then closes L0 to new requests and stops payload writes in every slice, waits 32 cycles for accepted work to drain, and samples each slice's idle status. If any slice is not idle (an active tracker or a valid filter entry remains), the slices reopen and the request is refused (bit 2). Otherwise the march runs over every macro, the filter of every slice is initialized again (256 cycles), and the slices reopen (bit 1). Requests that arrive meanwhile wait in the ingress queues on the credits that their senders already hold, and are served after the slices reopen. Host read and write traffic therefore never meets a march. A request that arrives as the hold is set may make the start refused.
 
 The march is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over 256 addresses, once with a solid background and once with a checkerboard, which is 5,120 operations. A macro shallower than 256 words takes only the addresses below its depth. Each macro's fail bit in ``BIST_RESULT`` is set if any read returned a wrong word. The run takes under 5,600 cycles from the request.
 

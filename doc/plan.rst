@@ -294,7 +294,7 @@ Clocks, resets and modes
 
 The core clock ``clk`` runs at 1.0 GHz and the ring clock ``ring_clk`` at 100 MHz, asynchronous to it. Each slice's ring node crosses into the core domain by a request and acknowledge handshake with held data, through two-flop synchronizers. The core side acts only on a rising edge of the request that it sees after having seen the request low at least once since its reset ended. An access is therefore never performed after a core reset that it met. The held read data are not cleared by the core reset and stay stable while the ring side samples them.
 
-Every register with a reset resets synchronously from the synchronized reset of its domain, because ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers at the top assert asynchronously, and they stay off the scan chains. With ``test_mode`` at 1 the synchronized resets take ``rst_n`` and ``ring_rst_n`` directly, so that scan controls them. The top pipelines each synchronized reset to every slice through one register at the top and the slice's input register. After the core reset ends, every slice writes all 256 sets invalid (256 cycles) before it returns its credits. The minimum reset lengths, and what a reset of one domain alone does, are in the interface specification.
+Every register with a reset resets synchronously from the synchronized reset of its domain, because ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers at the top assert asynchronously, and they stay off the scan chains. With ``test_mode`` at 1 the synchronized resets take ``rst_n`` and ``ring_rst_n`` directly, so that scan controls them. The top pipelines each synchronized reset to every slice through one register at the top and the slice's input register. After the core reset ends, every slice writes all 256 sets invalid (256 cycles) before it returns its credits to the top. The minimum reset lengths, and what a reset of one domain alone does, are in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -336,24 +336,20 @@ While the hold is set, arriving requests wait in the ingress queues on the credi
 
    * - Step
      - Cycles
-   * - Drain
+   * - Drain, with the idle sample (slice register, top register) in its last two cycles
      - 32
-   * - Idle sample (slice register, top register)
-     - 2
-   * - Command bus (controller, top register, slice register)
-     - 3
    * - March C-, 10 operations x 256 addresses x 2 backgrounds
      - 5,120
-   * - Compare of the last read
-     - 1
-   * - To the last compare
-     - 5,158
+   * - Last read to its compare (top register, slice register, read)
+     - 3
+   * - To the last compare (``BIST_CYCLES``)
+     - 5,155
    * - Filter initialization and release
-     - 258
+     - 263
    * - To the slices reopening
-     - 5,416
+     - 5,418
 
-The run reaches every address of all 88 macros in 5,158 cycles, against the specification's limit of 20,000. The BIST run measures it as ``bist_cycles``.
+The run reaches every address of all 88 macros in 5,155 cycles and reopens the slices after 5,418, against the specification's limit of 20,000.
 
 Scan
 ----

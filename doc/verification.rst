@@ -40,7 +40,7 @@ The scoreboard keeps every write from its beat 0 on ``wreq_`` and every host rea
 * Exclusivity. An own read is tracked only when no other host holds the line, and a shared read only when no other host holds it exclusive.
 * BISnp. The host vector is not zero, the tracker is a write tracker (0 to 27) or a read tracker (32 to 39), and the BITag carries the line's slice and the current epoch. A BITag has at most one BISnp outstanding. BISnpData comes only from a read tracker and names one owner, and a write tracker snoops only a line with an outstanding write. Every host named must be one that the filter may name: from its read-tracked completion until it answers a BISnpInv of the line, or a BISnpData with RspI, or until a write of the line commits. A host whose read of the line is still outstanding may not be named before that read's completion has left. After a double-bit error every host may be named for every line of the set.
 * Credits. The unit never holds more than 8 write, 4 host read and 4 BIRsp credits per lane outstanding, and returns all of them when idle. It never sends on ``cmt_``, ``bisnp_`` or ``cpl_`` without a credit.
-* Resets. No valid or credit output is high from the ninth cycle of a core reset until its end, and ``ring_out_valid`` stays low from the third ``ring_clk`` cycle of a ring reset until three cycles after it. The epoch is one higher after a core reset alone and 0 after one that overlaps a ring reset.
+* Resets. No valid or credit output is high from the ninth cycle of a core reset until its end, which leaves the valid outputs of cycles three to eight, low by the interface specification (Clocks and resets), unchecked. ``ring_out_valid`` stays low from the third ``ring_clk`` cycle of a ring reset until three cycles after it. The epoch is one higher after a core reset alone and 0 after one that overlaps a ring reset.
 * Ring responses. The data flit follows the header, and the header has the response kind and the request's address. An error response carries data 0, a write response echoes the written data, and exactly one response arrives per request.
 * Error counters. After the workload and at the end of the errors run, ``STALE_RESPONSES`` and the ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``PROTOCOL_ERRORS`` of every slice equal the errors that the run caused since the last core reset, which is zero unless it injected them.
 
