@@ -314,7 +314,7 @@ A slice takes host reads and writes from two queues, each in arrival order. When
 Errors
 ------
 
-Each filter word carries SEC-DED over its 60 used bits. A single-bit error is corrected, the lookup decides on the corrected word, the corrected word is written back, and ``ECC_CORRECTED`` counts it. A lookup that meets a single-bit error takes one extra cycle and never stalls the set beyond that. A word with a double-bit error may carry a wrong tag, so the line that it tracked and its holders are unknown. The lookup that meets it counts it in ``ECC_UNCORRECTABLE`` and rewrites the way, unless another request holds it, as a clean word in state U (state code 3): valid, with all 16 hosts as sharers, matching every line of its set. A U way stays until the filter is initialized after a core reset: it is never invalidated, evicted or allocated, and it counts in ``VALID_COUNT``. While a set holds a U way, every write to a line of the set sends BISnpInv to all 16 hosts before it commits, an own read sends BISnpInv to every host but the reader, and a shared read sends BISnpData to every host but the reader. A host read then needs no way of its own. A valid way of its own line, if there is one, is updated as usual. Every lookup that meets an uncorrectable word counts.
+Each filter word carries SEC-DED over its 60 used bits. A single-bit error is corrected, the lookup decides on the corrected word, the corrected word is written back, and ``ECC_CORRECTED`` counts it. A lookup that meets a single-bit error takes one extra cycle and never stalls the set beyond that. A word with a double-bit error may carry a wrong tag, so the line that it tracked and its holders are unknown. The lookup that meets it counts it in ``ECC_UNCORRECTABLE`` and rewrites the way, unless another request holds it, as a clean word in state U (state code 3): valid, with all 16 hosts as sharers, matching every line of its set. A U way stays until the filter is initialized after a core reset: it is never invalidated, evicted or allocated, and it counts in ``VALID_COUNT``. The rewrite raises ``VALID_COUNT`` by one when the way held no entry and leaves it when the way held one, whichever bits flipped, so every U way counts exactly once and a slice that holds one is never idle. While a set holds a U way, every write to a line of the set sends BISnpInv to all 16 hosts before it commits, an own read sends BISnpInv to every host but the reader, and a shared read sends BISnpData to every host but the reader. A host read then needs no way of its own. A valid way of its own line, if there is one, is updated as usual. Every lookup that meets an uncorrectable word counts.
 
 ``ERR_INJECT`` flips one or two chosen bits of the next word that a lookup or an update writes to any way of the filter (for test). The filter initialization and the memory BIST march write no such word and leave the register armed.
 

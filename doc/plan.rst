@@ -78,9 +78,9 @@ The set index is line address bits 10:3 XOR bits 18:11. Since the tag holds bits
    * - 59:53
      - SEC-DED check bits
    * - 63:60
-     - Written zero, ignored on read
+     - Valid flag (state not I) as written, four copies, not covered by the code
 
-The code is an extended Hamming code over word bits 52:0. Data bit i takes the i-th Hamming position from 3 upward that is not a power of two, so the 53 data bits fill positions 3 to 59. Check bit j (word bit 53+j, j from 0 to 5) is the XOR of the data bits whose position has bit j set. Check bit 6 (word bit 59) makes the parity of bits 59:0 even. The all-zero word is a codeword and means an invalid entry, so initialization writes zeros.
+The code is an extended Hamming code over word bits 52:0. Data bit i takes the i-th Hamming position from 3 upward that is not a power of two, so the 53 data bits fill positions 3 to 59. Check bit j (word bit 53+j, j from 0 to 5) is the XOR of the data bits whose position has bit j set. Check bit 6 (word bit 59) makes the parity of bits 59:0 even. The all-zero word is a codeword and means an invalid entry, so initialization writes zeros. The copies of the valid flag are read only when a word is uncorrectable (see below).
 
 On a read, the 6-bit syndrome s is the stored check bits 5:0 XOR those recomputed, and p is the parity of bits 59:0. A word with s and p both zero is clean. With p set and s at most 59, one bit has flipped and is corrected. Its Hamming position is s, where a power of two names a check bit and zero names bit 59. With p clear and s nonzero, or with p set and s above 59, the word is uncorrectable.
 
@@ -135,7 +135,7 @@ A word that is uncorrectable may have a wrong tag, so the slice cannot tell whic
 * An own read sends BISnpInv to every host but the reader, and a shared read sends BISnpData to every host but the reader.
 * A host read needs no allocation, since the U entry already covers its line for every host. A valid way of its own line, if there is one, is updated as usual.
 
-The lookup that meets the word rewrites it as a clean U word (state 3, sharers all ones, its tag as read, fresh check bits) with its filter write, unless another tracker holds the way. Later reads therefore see no error. A U way is never invalidated, never chosen as a victim and never allocated, until the filter is initialized after a core reset.
+The lookup that meets the word rewrites it as a clean U word (state 3, sharers all ones, its tag as read, fresh check bits) with its filter write, unless another tracker holds the way. Later reads therefore see no error. A U way is never invalidated, never chosen as a victim and never allocated, until the filter is initialized after a core reset. The rewrite adds one to ``VALID_COUNT`` only when the way held no entry as last written. The state field of the damaged word cannot tell, because a flipped bit may lie in it, so the slice reads the four copies of the valid flag in bits 63:60 instead. A word that the code reports as uncorrectable has its two flipped bits in bits 59:0, which leaves the copies intact. The way counts as holding an entry when three or more copies are set. One more flipped copy then changes nothing, and with two of four set the U way is counted as new, so that the count can err only high and the slice never reads idle while it holds a U way.
 
 This is safe because the filter stays inclusive. Whatever line the damaged word tracked, every host is still recorded as a possible holder of it, so no write to it can commit without a BISnpInv to every host, and no read can take ownership without the others being snooped. Invalidating the word, or keeping it only for the tag it shows, would not be safe. Two flipped tag bits make the word name another line, and the line it really tracked would then be written with no snoop. A holder's own write is also safe, because the holder read the word before it was damaged and writes its exact content. The cost is one way of capacity and a snoop of every host for writes to that set. A U entry counts as a valid entry, so memory BIST starts are refused until a core reset initializes the filter. The slice counts corrected words and every lookup that meets an uncorrectable word in its status registers.
 
