@@ -2821,6 +2821,120 @@ module bisf_tb;
     expect_reg(4, REG_VALID_COUNT, valid_before + 1, "VALID_COUNT with a U way after its lines were written");
   endtask
 
+  // double-bit errors that flip a state bit. slices 0 to 3 damage the word that invalidates an entry,
+  // and slices 4 to 7 the word that allocates one (S, or E for an own read)
+  localparam int STATE_FLIP_FIRST[SLICES] = '{51, 52, 51, 59, 51, 52, 59, 53};
+  localparam int STATE_FLIP_SECOND[SLICES] = '{10, 10, 52, 51, 10, 10, 51, 52};
+  localparam bit STATE_FLIP_OWN[SLICES] = '{0, 0, 0, 0, 0, 1, 0, 1};
+  localparam int INVALID_SLICES = 4;
+
+  function automatic string state_flips(int s);
+    return $sformatf("slice %0d, bits %0d and %0d flipped", s, STATE_FLIP_FIRST[s], STATE_FLIP_SECOND[s]);
+  endfunction
+
+  task automatic errors_u_way_count();
+    line_t x[SLICES];
+    line_t y[SLICES];
+    logic [15:0] value;
+    string pairs;
+    int mark;
+    for (int s = 0; s < SLICES; s++) begin
+      x[s] = set_line(s, 60, 1);
+      y[s] = set_line(s, 60, 2);
+    end
+
+    // an invalidated word that reads S, E or U
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      send_read(1'b0, s, x[s]);
+    end
+    wait_quiet();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT of slice %0d with one S entry", s));
+      reg_write(s + 1, REG_ERR_INJECT, inject_value(STATE_FLIP_FIRST[s], STATE_FLIP_SECOND[s], 1'b1));
+    end
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      send_write(x[s], 0);
+    end
+    wait_quiet();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      model.expect_bisnp(mark, x[s], 1'b0, 16'(1) << s, 1'b0, $sformatf("a write that invalidates an S entry, %s", state_flips(s)));
+      reg_read(s + 1, REG_ERR_INJECT, value);
+      if (value[0]) begin
+        fail($sformatf("ERR_INJECT still armed after the invalidation, %s", state_flips(s)));
+      end
+      expect_reg(s + 1, REG_VALID_COUNT, 16'h0, $sformatf("VALID_COUNT after the invalidation, %s", state_flips(s)));
+      model.widen_set(y[s]);
+      expected_uncorrectable[s]++;
+    end
+
+    // the read that meets it makes a U way, which counts and keeps the slice busy
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      send_read(1'b0, s + 8, y[s]);
+    end
+    wait_quiet();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      model.expect_bisnp(mark, y[s], 1'b1, ~(16'(1) << (s + 8)), 1'b1, $sformatf("a shared read that meets an invalid word, %s", state_flips(s)));
+      expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT with a U way made of an invalid word, %s", state_flips(s)));
+      reg_read(s + 1, REG_SLICE_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("SLICE_STATUS reads %04h, idle with a U way made of an invalid word, %s", value, state_flips(s)));
+      end
+    end
+    expect_reg(0, REG_UNIT_STATUS, {8'hff << INVALID_SLICES, 8'hff}, "UNIT_STATUS with U ways made of invalid words in slices 0 to 3");
+
+    // a memory BIST start is refused and the U ways stay
+    reg_write(0, REG_BIST_CONTROL, 16'h0001);
+    wait_bist_done(value);
+    if (value[2:1] != 2'b10) begin
+      pairs = "";
+      for (int s = 0; s < INVALID_SLICES; s++) begin
+        pairs = {pairs, "; ", state_flips(s)};
+      end
+      fail($sformatf("BIST_CONTROL reads %04h after a start with U ways made of invalid words, expected refused%s", value, pairs));
+    end
+    mark = model.bisnp_log.size();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      send_write(y[s], 0);
+    end
+    wait_quiet();
+    for (int s = 0; s < INVALID_SLICES; s++) begin
+      model.expect_bisnp(mark, y[s], 1'b0, 16'hffff, 1'b0, $sformatf("a write to the set of a U way after a refused BIST start, %s", state_flips(s)));
+    end
+
+    // an allocated word that reads I
+    for (int s = INVALID_SLICES; s < SLICES; s++) begin
+      reg_write(s + 1, REG_ERR_INJECT, inject_value(STATE_FLIP_FIRST[s], STATE_FLIP_SECOND[s], 1'b1));
+      send_read(STATE_FLIP_OWN[s], s, x[s]);
+    end
+    wait_quiet();
+    for (int s = INVALID_SLICES; s < SLICES; s++) begin
+      expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT after an allocation, %s", state_flips(s)));
+      model.widen_set(x[s]);
+      expected_uncorrectable[s]++;
+    end
+
+    // the write that meets it makes a U way, which counts once
+    mark = model.bisnp_log.size();
+    for (int s = INVALID_SLICES; s < SLICES; s++) begin
+      send_write(x[s], 0);
+    end
+    wait_quiet();
+    for (int s = INVALID_SLICES; s < SLICES; s++) begin
+      model.expect_bisnp(mark, x[s], 1'b0, 16'hffff, 1'b0, $sformatf("a write that meets an %s entry, %s", STATE_FLIP_OWN[s] ? "E" : "S", state_flips(s)));
+      expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT after an %s entry became U, %s", STATE_FLIP_OWN[s] ? "E" : "S", state_flips(s)));
+    end
+    expect_reg(0, REG_UNIT_STATUS, 16'h00ff, "UNIT_STATUS with a U way in every slice");
+    check_error_counters("after U ways made of words with a flipped state bit");
+
+    // a core reset clears them
+    core_reset(64);
+    wait_ready();
+    learn_epoch();
+    expect_reg(0, REG_UNIT_STATUS, 16'hffff, "UNIT_STATUS after a core reset that cleared the U ways");
+  endtask
+
   task automatic errors_protocol();
     logic [15:0] status;
     line_t x;
@@ -3156,6 +3270,7 @@ module bisf_tb;
 
   task automatic test_errors();
     start_unit();
+    errors_u_way_count();
     errors_single_bit();
     errors_double_bit();
     errors_protocol();
