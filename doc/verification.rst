@@ -66,7 +66,7 @@ Runs
      - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 12 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain. In every slice two write misses to one set, sent back to back, leave on ``cmt_`` 12 and 14 cycles after their beat 0, because the set lock keeps the second at L0 until the first has decided at L3.
      - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
    * - ``+test=errors``
-     - Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (13), ``ECC_CORRECTED`` counts each, the next miss takes 12 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
+     - First, each slice takes a double-bit error that includes a state bit, in slices 0 to 3 in the word that invalidates an S entry and in slices 4 to 7 in the word that allocates an S or E entry. Each U way made of these words must count exactly once in ``VALID_COUNT``, and those of slices 0 to 3 must keep their slices from idle and have a memory BIST start refused until a core reset clears them. Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (13), ``ECC_CORRECTED`` counts each, the next miss takes 12 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
      - ``model_stale_birsp_after_reset``. Review rows 2, 24 and 26.
    * - ``+test=resets``
      - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards. A write header to slice 0 is cut by a ring reset where its data flit would come: no response returns and ``TRACKER_LIMIT`` keeps its value.
