@@ -2877,6 +2877,7 @@ module bisf_tb;
     for (int s = 0; s < INVALID_SLICES; s++) begin
       model.expect_bisnp(mark, y[s], 1'b1, ~(16'(1) << (s + 8)), 1'b1, $sformatf("a shared read that meets an invalid word, %s", state_flips(s)));
       expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT with a U way made of an invalid word, %s", state_flips(s)));
+      expect_reg(s + 1, REG_ECC_UNCORRECTABLE, saturated(expected_uncorrectable[s]), $sformatf("ECC_UNCORRECTABLE, %s", state_flips(s)));
       reg_read(s + 1, REG_SLICE_STATUS, value);
       if (value[1]) begin
         fail($sformatf("SLICE_STATUS reads %04h, idle with a U way made of an invalid word, %s", value, state_flips(s)));
@@ -2924,9 +2925,9 @@ module bisf_tb;
     for (int s = INVALID_SLICES; s < SLICES; s++) begin
       model.expect_bisnp(mark, x[s], 1'b0, 16'hffff, 1'b0, $sformatf("a write that meets an %s entry, %s", STATE_FLIP_OWN[s] ? "E" : "S", state_flips(s)));
       expect_reg(s + 1, REG_VALID_COUNT, 16'h1, $sformatf("VALID_COUNT after an %s entry became U, %s", STATE_FLIP_OWN[s] ? "E" : "S", state_flips(s)));
+      expect_reg(s + 1, REG_ECC_UNCORRECTABLE, saturated(expected_uncorrectable[s]), $sformatf("ECC_UNCORRECTABLE, %s", state_flips(s)));
     end
     expect_reg(0, REG_UNIT_STATUS, 16'h00ff, "UNIT_STATUS with a U way in every slice");
-    check_error_counters("after U ways made of words with a flipped state bit");
 
     // a core reset clears them
     core_reset(64);
