@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""A DRC violations list whose every marker is of one rule and lies on the pin
-shapes of black-box SRAMs.
+"""Sign-off's DRC markers of a level, of which only one rule's may stand, and
+those only on the pin shapes of black-box SRAMs.
 
 The SRAMs have no layout, so a via drawn onto an SRAM's M4 supply bar stands
 alone in the GDS and its enclosure can break a width rule that the bar, once
-present, would hide. This check reads every marker of sign-off's violations
-list and passes only if each one is of that rule and lies on an M4 pin shape
-of an SRAM, placed as the GDS places the SRAM's (empty) cell. A marker of any
-other rule fails.
+present, would hide. This check reads sign-off's drc items and figures from
+its report and every marker of its violations list. It fails on any drc item
+other than that rule's that did not pass, on any marker of another rule that
+sign-off judges, on any marker of the rule that does not lie on an M4 pin
+shape of an SRAM (placed as the GDS places the SRAM's empty cell), and when
+the markers of the rules that sign-off does not judge, because stock blocks
+break them too, differ in number from sign-off's own count of them.
 """
 import argparse
+import json
 import re
 import sys
 
@@ -61,13 +65,24 @@ def placed_pins(layout, cell, trans, pins, region):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=" ".join(__doc__.split("\n\n")[0].split()), epilog="Exit status: 0 every marker of the rule and on SRAM pins, 1 otherwise or on unreadable input.")
+    parser = argparse.ArgumentParser(description=" ".join(__doc__.split("\n\n")[0].split()), epilog="Exit status: 0 every judged marker of the rule and on SRAM pins, 1 otherwise or on unreadable input.")
     parser.add_argument("--gds", required=True, help="the level's GDS, as sign-off read it")
     parser.add_argument("--violations", required=True, help="sign-off's drc/violations.txt (RULE x1 y1 x2 y2, microns)")
+    parser.add_argument("--report", required=True, help="sign-off's report.json of the same run")
     parser.add_argument("--rule", required=True, help="the one rule whose markers may stand, on SRAM pins")
     parser.add_argument("--lef", action="append", required=True, help="LEF of a black-box SRAM (repeat)")
     parser.add_argument("--layer", default="M4", help="LEF layer of the pin shapes")
     args = parser.parse_args()
+
+    try:
+        drc = json.load(open(args.report))["checks"]["drc"]
+        items = [(item["name"], item["status"]) for item in drc["items"]]
+        stock_expected = int(drc["figures"]["drc_stock_markers"]["value"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"FAIL sram_bars: {args.report}: no drc items and stock count ({error!r})")
+        return 1
+    judged_rules = {name[len("rule/"):] for name, _ in items if name.startswith("rule/")}
+    other_items = [(name, status) for name, status in items if name != f"rule/{args.rule}" and status != "pass"]
 
     pins = {}
     for path in args.lef:
@@ -88,13 +103,17 @@ def main():
 
     markers = []
     other_rules = {}
+    stock_rules = {}
     for number, line in enumerate(open(args.violations), 1):
         words = line.split()
         if len(words) != 5:
             print(f"FAIL sram_bars: {args.violations}:{number}: cannot read '{line.strip()}'")
             return 1
         if words[0] != args.rule:
-            other_rules.setdefault(words[0], []).append(number)
+            if words[0] in judged_rules:
+                other_rules.setdefault(words[0], []).append(number)
+            else:
+                stock_rules[words[0]] = stock_rules.get(words[0], 0) + 1
             continue
         try:
             x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in words[1:])
@@ -113,17 +132,28 @@ def main():
             off.append(number)
 
     other_count = sum(len(lines) for lines in other_rules.values())
-    print(f"{len(markers) + other_count} markers read from {args.violations}, {len(markers)} of {args.rule}; {len(region)} merged SRAM {args.layer} pin shapes placed")
+    stock_count = sum(stock_rules.values())
+    print(f"{len(markers) + other_count + stock_count} markers read from {args.violations}: {len(markers)} of {args.rule}, "
+          f"{other_count} of other judged rules, {stock_count} in {len(stock_rules)} rules that sign-off does not judge; "
+          f"{len(region)} merged SRAM {args.layer} pin shapes placed")
+    for rule, count in sorted(stock_rules.items(), key=lambda entry: -entry[1]):
+        print(f"  not judged: {rule} {count}")
     failed = False
+    for name, status in other_items:
+        print(f"FAIL sram_bars: sign-off's drc item {name} is {status}, and only rule/{args.rule} may stand")
+        failed = True
     for rule, lines in sorted(other_rules.items()):
         print(f"FAIL sram_bars: {len(lines)} markers of {rule}, a rule other than {args.rule} (first at line {lines[0]} of {args.violations})")
+        failed = True
+    if stock_count != stock_expected:
+        print(f"FAIL sram_bars: {stock_count} markers in rules that sign-off does not judge, where its report counts {stock_expected}")
         failed = True
     if off:
         print(f"FAIL sram_bars: {len(off)} markers of {args.rule} lie off the SRAMs' pins (first at line {off[0]} of {args.violations})")
         failed = True
     if failed:
         return 1
-    print(f"PASS sram_bars: every marker is of {args.rule} and lies on an SRAM's {args.layer} pin shape")
+    print(f"PASS sram_bars: every judged marker is of {args.rule} and lies on an SRAM's {args.layer} pin shape")
     return 0
 
 

@@ -123,35 +123,43 @@ check-ir-sum-cases:
 	done; \
 	echo "PASS check-ir-sum-cases: the top over its share, the top without drop figures and the missing report were refused"
 
-# DRC markers that the top's sign-off finds only because the SRAMs inside the
-# slice's GDS have no layout: every marker of the rule must lie on an SRAM's
-# M4 pin shape, where the SRAM's own supply bar covers the via's enclosure.
-# the top's run is named by SRAM_BARS_DRC, its GDS by SRAM_BARS_GDS
+# the top's DRC, open in sign-off only because the SRAMs inside the slice's GDS
+# have no layout: no drc item but the rule's may fail, no marker of another
+# judged rule may stand, and every marker of the rule must lie on an SRAM's M4
+# pin shape, where the SRAM's own supply bar covers the via's enclosure. the
+# top's run is named by SRAM_BARS_DRC and SRAM_BARS_REPORT, its GDS by
+# SRAM_BARS_GDS
 SRAM_BARS_GDS ?= $(BUILD)/flow/bisf_top/final.gds
 SRAM_BARS_DRC ?= $(BUILD)/signoff/bisf_top/drc/violations.txt
+SRAM_BARS_REPORT ?= $(BUILD)/signoff/bisf_top/report.json
 SRAM_BARS_RULE ?= M4.W.3
 SRAM_LEFS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram_32x46,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 sram_bars = python3 scripts/check_sram_bars.py --rule $(SRAM_BARS_RULE) $(SRAM_LEFS)
 
 check-sram-bars: check-sram-bars-cases
-	$(sram_bars) --gds $(SRAM_BARS_GDS) --violations $(SRAM_BARS_DRC)
+	$(sram_bars) --gds $(SRAM_BARS_GDS) --violations $(SRAM_BARS_DRC) --report $(SRAM_BARS_REPORT)
 
-# one SRAM cell placed mirrored: a marker on its supply bar passes, one beside
-# it fails, and markers of other rules fail beside one on the bar
+# one SRAM cell placed mirrored: a marker on its supply bar passes, beside
+# markers of a rule that sign-off does not judge too when its count agrees;
+# a marker beside the bar, markers of other judged rules and a count of
+# unjudged markers that differs from sign-off's each fail
+SRAM_BARS_CASES = tests/cases
+sram_bars_case = $(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations $(SRAM_BARS_CASES)/sram_bars_$(1).txt --report $(SRAM_BARS_CASES)/sram_bars_$(2).json
+define sram_bars_bad_case
+	@result=$$($(call sram_bars_case,$(1),$(2))); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || [ $$(echo "$$result" | grep -c "$(3)") -ne $(4) ]; then \
+	    echo "$$result"; echo "FAIL check-sram-bars-cases: $(5) gave exit $$status"; exit 1; fi; \
+	  echo "PASS check-sram-bars-cases: refused $(5)"
+endef
 check-sram-bars-cases:
 	@mkdir -p $(BUILD)/checks/sram_bars
 	@python3 tests/cases/sram_bars_layout.py $(BUILD)/checks/sram_bars/case.gds
-	@$(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_on.txt > /dev/null \
-	  || (echo "FAIL check-sram-bars-cases: a marker on the SRAM's bar was refused"; exit 1)
-	@result=$$($(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_off.txt); \
-	  status=$$?; \
-	  if [ $$status -ne 1 ] || ! echo "$$result" | grep -q "^FAIL sram_bars:"; then echo "FAIL check-sram-bars-cases: a marker off the SRAM gave exit $$status"; exit 1; fi; \
-	  echo "PASS check-sram-bars-cases: the marker off the SRAM's pins was refused"
-	@result=$$($(sram_bars) --gds $(BUILD)/checks/sram_bars/case.gds --violations tests/cases/sram_bars_other_rule.txt); \
-	  status=$$?; \
-	  if [ $$status -ne 1 ] || [ $$(echo "$$result" | grep -c "^FAIL sram_bars: 1 markers of .*, a rule other than M4.W.3") -ne 2 ]; then \
-	    echo "FAIL check-sram-bars-cases: markers of two other rules gave exit $$status"; exit 1; fi; \
-	  echo "PASS check-sram-bars-cases: the markers of other rules were refused"
+	@$(call sram_bars_case,on,report) > /dev/null || (echo "FAIL check-sram-bars-cases: a marker on the SRAM's bar was refused"; exit 1)
+	@$(call sram_bars_case,stock,stock_report) > /dev/null || (echo "FAIL check-sram-bars-cases: unjudged markers of sign-off's count were refused"; exit 1)
+	$(call sram_bars_bad_case,off,report,^FAIL sram_bars: 1 markers of M4.W.3 lie off,1,the marker off the SRAM's pins)
+	$(call sram_bars_bad_case,other_rule,other_rule_report,^FAIL sram_bars: .*rule other than M4.W.3\|^FAIL sram_bars: sign-off's drc item rule/,4,markers of two other judged rules)
+	$(call sram_bars_bad_case,stock,report,^FAIL sram_bars: 2 markers in rules that sign-off does not judge,1,a count of unjudged markers that differs from sign-off's)
 
 # every case first, then the checks on the levels as they stand
 # hold buffers of the final databases by path class (reported, not judged)
