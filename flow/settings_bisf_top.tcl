@@ -146,6 +146,10 @@ set routed_hold_margin 5
 # read spine-24's birsp_valid[3] port path 4.2 ps short where this stage's
 # reading of the same extraction met it
 set routed_setup_margin 10
+# a register subtree whose every register arrives this much after the mean
+# at SS on the routed wires takes its clock one level up (ps)
+set clock_late_margin 10
+set clock_eco_delay_limit 4
 # slew the routed ECO keeps in hand (percent of the limit), and the ports
 # that every mode holds constant (0 in func and bist, 1 in shift), whose
 # nets the timer gives no slew

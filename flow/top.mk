@@ -71,8 +71,12 @@ $(TOP)/5_5_hold_shift.odb: $(TOP)/5_4_hold.odb $(TOP)/5_4_hold.rcx.spef flow/top
 # before); hold is then checked in func and shift on the new wires
 $(TOP)/5_5_hold_shift.rcx.spef: $(TOP)/5_5_hold_shift.odb flow/extract_rcx.tcl $(TOP_SLICE_VIEWS)/bisf_slice.lef
 	$(call top_rcx,$(TOP)/5_5_hold_shift)
-$(TOP)/5_6_setup.odb: $(TOP)/5_5_hold_shift.odb $(TOP)/5_5_hold_shift.rcx.spef flow/top_setup_eco.tcl flow/top_hold_check.tcl $(route_check) $(TOP_SLICE_VIEWS)/bisf_slice.lef
-	$(call run_stage,top_setup_eco,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_5_hold_shift.rcx.spef ECO_IN=5_5_hold_shift ECO_OUT=5_6_setup_routed)
+$(TOP)/5_6_setup.odb: $(TOP)/5_5_hold_shift.odb $(TOP)/5_5_hold_shift.rcx.spef flow/top_clock_eco.tcl flow/top_setup_eco.tcl flow/top_hold_check.tcl $(route_check) $(TOP_SLICE_VIEWS)/bisf_slice.lef
+	$(call run_stage,top_clock_eco,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_5_hold_shift.rcx.spef ECO_IN=5_5_hold_shift ECO_OUT=5_5_clock_routed)
+	cat $(TOP)/top_clock_eco.figures >> $(FLOW_BUILD)/runs.txt
+	grep -h "registers on clk\|moved\|no repeater\|other loads\|spread\|delay buffers" $(TOP)/top_clock_eco.log
+	$(call top_rcx,$(TOP)/5_5_clock_routed)
+	$(call run_stage,top_setup_eco,$(TOP),$(TOP_BACKEND_ENV) RCX_SPEF=$(TOP)/5_5_clock_routed.rcx.spef ECO_IN=5_5_clock_routed ECO_OUT=5_6_setup_routed)
 	cat $(TOP)/top_setup_eco.figures >> $(FLOW_BUILD)/runs.txt
 	cat $(TOP)/top_setup_eco.figures
 	grep "hold buffers taken out" $(TOP)/top_setup_eco.log
