@@ -157,10 +157,15 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # annotation: every driver with a load must have parasitics. a driver with
-# no load, such as the unused carry of an adder, has no wire to extract
+# no load, such as the unused carry of an adder, has no wire to extract, and
+# one left open has no net at all
 proc loaded {pin} {
   set found 0
-  set pins [[get_nets -of_objects $pin] connected_pin_iterator]
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
   while {[$pins has_next]} {
     set other [$pins next]
     set direction [sta::pin_direction $other]
