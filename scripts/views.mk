@@ -89,8 +89,8 @@ equiv-views-cases:
 
 # tables of the integration notes from the layouts, the sign-off runs and the
 # hand-off views, named by the runs that made them
-INTEGRATION_SLICE_RUN ?= route-3
-INTEGRATION_TOP_RUN ?= spine-19
+INTEGRATION_SLICE_RUN ?= route-4
+INTEGRATION_TOP_RUN ?= spine-29
 integration-tables:
 	mkdir -p $(VIEWS_BUILD)
 	tclsh scripts/spine_table.tcl $(SLICE)/final.def > $(VIEWS_BUILD)/spine_order.rst
