@@ -3,7 +3,7 @@ Integration notes
 
 ``bisf_top`` is delivered as one hard block of 815.292 x 366.39 um that contains eight instances of the hard block ``bisf_slice`` (185.814 x 143.1 um). Every external signal port of ``bisf_top`` is on its west edge, and the core clock pin ``clk`` is at the middle of that edge. Signals use M2 to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are specified in the interface specification, and the floorplan and its derivation in the design plan.
 
-This is release 1.0 (commit b203c59). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-3 (flow of commit 41fc9bb) and the top layout spine-27 (flow of commit 2f8a778), as recorded in ``runs/signoff_fifth.rst``. Each table names the runs that it comes from. The 1.1 GHz grade, which is not yet a release, is described in its own section.
+This is the design of commit 5b56ae6, release 1.0 (commit b203c59) with the count of U ways in ``VALID_COUNT`` mended and both levels laid out again. It is not yet a release (see the README). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-4 and the top layout spine-29 of the sixth full sign-off (``runs/signoff_sixth.rst``). Each table names the runs that it comes from. The 1.1 GHz grade, made from release 1.0's layouts, is described in its own section.
 
 Hand-off views
 --------------
@@ -37,7 +37,7 @@ Hand-off views
 
 Each Liberty model is written in a session with only its corner loaded, from the level's constraints without driving cells and on the parasitics above. The setup and hold arcs at the inputs contain the level's own OCV (5%, and 10% on the SRAMs), since a user derates no check. The clock-to-output arcs and the clock tree arcs are nominal, and a user applies its own OCV to them as to any cell. The wire from an output's last cell to its pin is given as the output pin's capacitance, and a timer adds it to the load outside. The models are written in ``func``. Their arcs from ``scan_in`` pass through the transparent head latches of the chains. The top's model also holds the paths of its reset ports that the unit's constraints treat as exceptions. The combinational arcs from ``rst_n`` to ``wreq_credit``, ``hrd_credit`` and ``birsp_credit`` and from ``ring_rst_n`` to ``ring_out_valid`` are false paths there, and a chip must declare them false too. The setup and hold arcs of both resets stand for paths that the constraints bound by a maximum delay of 1 ns to the reset synchronizers.
 
-The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-3 and spine-27 in the fifth sign-off, and ``make check-views`` and ``make equiv-views`` passed on them. ``make views`` on two cores took 3 minutes 16 seconds for both levels.
+The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-4 and spine-29 in the sixth sign-off, and ``make check-views`` and ``make equiv-views`` passed on them.
 
 View checks
 -----------
@@ -63,9 +63,9 @@ Sign-off does not judge a block's views against its layout, so the project check
      - The equivalence checker proves the synthesized netlist equal to the RTL and the routed netlist equal to the synthesized one, for each level, as for the placed netlist in continuous integration. Fill and tap cells are ignored. The scan connections are not compared (``scan_out`` is removed, and at the top the slices' ``scan_in`` pins are held low), and the scan shift runs cover them.
      - the routed slice netlist with its first AND2 turned into an OR2 (exit 1 after 15 s)
 
-The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few loads, and a timer interpolates linearly between them. On route-3 and spine-27 this put the arcs up to 1.44 ps from the layout, and the setup and hold arcs within 0.2 ps. A view written on the layout tool's own extraction, which the flow used before this revision, was up to 10 ps off, and a view of the wrong corner 237 ps. The inputs whose paths pass a transparent latch (``scan_in``, into its head latch) and those whose paths the constraints bound by an exception (``rst_n`` and ``ring_rst_n`` at the top) are listed and not compared, because the session's path search ends at the latch or the exception.
+The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few loads, and a timer interpolates linearly between them. On route-4 and spine-29 this put the arcs up to 1.55 ps from the layout, and the setup and hold arcs within 0.2 ps. A view written on the layout tool's own extraction, which the flow used before this revision, was up to 10 ps off, and a view of the wrong corner 237 ps. The inputs whose paths pass a transparent latch (``scan_in``, into its head latch) and those whose paths the constraints bound by an exception (``rst_n`` and ``ring_rst_n`` at the top) are listed and not compared, because the session's path search ends at the latch or the exception.
 
-.. list-table:: View checks on route-3 and spine-27 (fifth sign-off)
+.. list-table:: View checks on route-4 and spine-29 (sixth sign-off)
    :header-rows: 1
 
    * - Check
@@ -75,23 +75,23 @@ The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few lo
      - pass: 1,037 pins, 1,035 signal pins on the south (spine) edge, 626 on M3 and 409 on M5, supply pins on M6; obstructions on M1 to M6
      - pass: 1,111 pins, 1,109 signal pins on the west edge, 555 on M4 and 554 on M6, supply pins on M7 and M9; obstructions on M1 to M9
    * - Liberty, SS, FF, TT
-     - pass: 4,092 arcs each, largest difference 1.34, 0.50 and 0.57 ps
-     - pass: 4,396 arcs each, largest difference 1.27, 1.15 and 1.44 ps
+     - pass: 4,092 arcs each, largest difference 0.85, 0.60 and 0.61 ps
+     - pass: 4,396 arcs each, largest difference 1.48, 1.22 and 1.55 ps
    * - SPEF, SS, FF, TT
-     - pass: 4,202,538 lines equal to sign-off's
-     - pass: 4,534,981 lines equal to sign-off's
+     - pass: 4,254,209 lines equal to sign-off's
+     - pass: 4,706,222 lines equal to sign-off's
    * - Equivalence of the routed netlist
-     - pass: 13 s for the synthesized netlist against the RTL, 8 s for the routed against the synthesized
+     - pass: 9 s for the synthesized netlist against the RTL, 5 s for the routed against the synthesized
      - pass: 3 s and 4 s, with the slice as a box compared at its pins
 
-``make check-views`` took 71 seconds on two cores with the bad inputs, and ``make equiv-views`` about a minute on two threads. The GDS is not checked here, because sign-off's DRC and LVS read it, and the SDC files are not checked beyond the timing session, which reads the committed constraints.
+The GDS is not checked here, because sign-off's DRC and LVS read it, and the SDC files are not checked beyond the timing session, which reads the committed constraints.
 
 Spine pin order
 ---------------
 
 The slice's signal pins all lie on its spine edge in one order, which every instance shares. The order is defined once, in the flow's pin list (``flow/spine_order.tcl``), which the slice's pin placement and the top's spine buses read. The table below gives each pin's position in that list, its side, layer and offset along the edge. The offset is the x coordinate of the pin's centre from the slice's west corner, in the slice's own coordinates with the spine edge at y = 0. The north row is placed R0, and the south row MX, which keeps the west-to-east order, so the table holds for every instance.
 
-The table is generated by ``make integration-tables`` (``tclsh scripts/spine_table.tcl``) from the pin list and the pins of the routed slice, here route-3. The generator stops if the layout's pins and the list differ or if an offset does not rise with the position.
+The table is generated by ``make integration-tables`` (``tclsh scripts/spine_table.tcl``) from the pin list and the pins of the routed slice, here route-4. The generator stops if the layout's pins and the list differ or if an offset does not rise with the position.
 
 .. include:: spine_order.rst
 
@@ -163,15 +163,15 @@ Clocking
      - spine edge, position 999, 179.868 um, M5
      - From the top's ring clock trunk
 
-The top's clock runs from its pin as a buffered trunk along the spine, with a repeater at most 150 um apart, to the clock pin of each slice. The top's own registers hang from trees fed from the trunk's second repeater through a return leg, so that the levels share the trunk up to it, and a few delay buffers balance them against the slices' insertion delay, which the top's flow reads from the slice's Liberty model, at the mean of the slow and fast corners. The table gives the insertion delay of each level from its clock pin. The least and most are the view's clock tree arcs at zero slew, which are nominal. The mean at the port registers and the spread of the port registers are sign-off's, with 5% OCV. The table is generated by ``make integration-tables`` from the hand-off views and the sign-off reports of route-3 and spine-27.
+The top's clock runs from its pin as a buffered trunk along the spine, with a repeater at most 150 um apart, to the clock pin of each slice. The top's own registers hang from trees fed from the trunk's second repeater through a return leg, so that the levels share the trunk up to it, and a few delay buffers balance them against the slices' insertion delay, which the top's flow reads from the slice's Liberty model, at the mean of the slow and fast corners. The table gives the insertion delay of each level from its clock pin. The least and most are the view's clock tree arcs at zero slew, which are nominal. The mean at the port registers and the spread of the port registers are sign-off's, with 5% OCV. The table is generated by ``make integration-tables`` from the hand-off views and the sign-off reports of route-4 and spine-29.
 
 .. include:: integration_figures.rst
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The slice's registers spread over 16.8 ps at SS (sign-off's ``clock_skew_ns`` of route-3). Between the levels, ``make check-clock`` on spine-27 gives the top's registers on ``clk`` a spread of 27.3 ps at FF against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 55.8 ps at SS against the 73.4 ps that the port budgets leave for it (``runs/clock_plan.rst``).
+The slice's registers spread over 22.2 ps at SS (sign-off's ``clock_skew_ns`` of route-4). Between the levels, ``make check-clock`` on spine-29 gives the top's registers on ``clk`` a spread of 28.5 ps at SS against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 45.9 ps at SS against the 68.5 ps that the port budgets leave for it (``runs/clock_plan.rst``). The top's spread holds only with the routed clock ECO (``flow/top_clock_eco.tcl``), which moves a late subtree of the register tree one level up and puts two delay buffers ahead of it (run record, sixth sign-off).
 
-A chip's clock tree must treat each clock pin of ``bisf_top`` as a sink whose insertion delay is the mean arrival at the port registers in the table (650.1 ps for ``clk`` at SS), because the budgets at the west edge count from that arrival. Sign-off timed every input of the unit, the clock pins included, as driven by a ``BUFx4_ASAP7_75t_R``. ``ring_clk`` is asynchronous to ``clk`` in ``func`` and ``bist``, and the unit crosses between them only through its own synchronizers and handshakes. In ``shift`` both clocks run at 100 MHz and were timed together from one tester edge at the unit's pins, so a chip that delivers them with different delays must time the shift with that difference.
+A chip's clock tree must treat each clock pin of ``bisf_top`` as a sink whose insertion delay is the mean arrival at the port registers in the table (699.1 ps for ``clk`` at SS), because the budgets at the west edge count from that arrival. Sign-off timed every input of the unit, the clock pins included, as driven by a ``BUFx4_ASAP7_75t_R``. ``ring_clk`` is asynchronous to ``clk`` in ``func`` and ``bist``, and the unit crosses between them only through its own synchronizers and handshakes. In ``shift`` both clocks run at 100 MHz and were timed together from one tester edge at the unit's pins, so a chip that delivers them with different delays must time the shift with that difference.
 
 Resets
 ------
@@ -223,14 +223,14 @@ The analysis assumes 2 mW for each way SRAM (256x64), 4 mW for the payload SRAM 
 Power by class
 ~~~~~~~~~~~~~~
 
-Sign-off reports power at TT in ``func`` on the routed layout and its extracted parasitics, with the switching activity of the testbench's workload run (``+test=workload``, 23,574.5 ns at 1 GHz). That simulation has no cell delays, so glitch power is left out. In the fifth full sign-off (run record "Fifth full sign-off: slice route-3, top spine-27, from a clean checkout") the slice route-3 draws 62.45 mW and the unit on spine-27 draws 524.93 mW, which the run record rounds to 62.4 mW and 524.9 mW. Both totals rest on the SRAMs' typical-only views and on the allowances above, and are estimates.
+Sign-off reports power at TT in ``func`` on the routed layout and its extracted parasitics, with the switching activity of the testbench's workload run (``+test=workload``, 23,574.5 ns at 1 GHz). That simulation has no cell delays, so glitch power is left out. In the sixth full sign-off (run record "Sixth full sign-off: slice route-4, top spine-29, from a clean checkout") the slice route-4 draws 62.43 mW and the unit on spine-29 draws 526.73 mW, which the run record rounds to 62.4 mW and 526.7 mW. Both totals rest on the SRAMs' typical-only views and on the allowances above, and are estimates.
 
 The tables below split these totals by class of instance. SRAMs are the ``fakeram`` cells, flops are the ``DFF``, ``SDF``, ``DLL`` and ``DHL`` cells (flip-flops and latches), the clock tree is every clock gate (``ICG``) and every instance whose name begins with ``clkbuf_``, ``clk_`` or ``ring_clk_`` or ends in ``_clock``, hold buffers are the instances named ``hold`` with a number, other buffers are the remaining ``BUF`` cells, and every other cell, inverters included, is logic. Fill and tap cells draw nothing and are not counted. The tables are generated by ``scripts/power_table.py`` from sign-off's power of each instance and the totals of the same run. The generator stops unless its classes add up, within 0.01 mW, to sign-off's own totals for the level, the macros, the flops, the clock and the remaining cells::
 
-    scripts/power_table.py build/signoff/bisf_slice/power/instances.tsv --macro-mw signoff/bisf_slice.limits.toml --run "route-3, fifth sign-off"
-    scripts/power_table.py build/signoff/bisf_top/power/instances.tsv --macro-mw signoff/bisf_top.toml --run "spine-27, fifth sign-off"
+    scripts/power_table.py build/signoff/bisf_slice/power/instances.tsv --macro-mw signoff/bisf_slice.limits.toml --run "route-4, sixth sign-off"
+    scripts/power_table.py build/signoff/bisf_top/power/instances.tsv --macro-mw signoff/bisf_top.toml --run "spine-29, sixth sign-off"
 
-.. list-table:: Power of bisf_slice (route-3, fifth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
+.. list-table:: Power of bisf_slice (route-4, sixth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
    :header-rows: 1
 
    * - Class
@@ -239,40 +239,40 @@ The tables below split these totals by class of instance. SRAMs are the ``fakera
      - Share
    * - SRAMs, from their Liberty views (estimate)
      - 11
-     - 31.10
+     - 31.09
      - 49.8%
    * - SRAMs, allowance of the limits (estimate)
      - 11
      - 22.00
      - 35.2%
    * - Flops and latches
-     - 9,084
-     - 4.86
+     - 9,092
+     - 4.87
      - 7.8%
    * - Clock tree and clock gates
-     - 622
-     - 2.53
-     - 4.0%
+     - 588
+     - 2.45
+     - 3.9%
    * - Hold buffers
-     - 2,297
-     - 0.40
-     - 0.6%
+     - 2,335
+     - 0.41
+     - 0.7%
    * - Other buffers
-     - 1,958
-     - 0.37
+     - 2,029
+     - 0.38
      - 0.6%
    * - Logic
-     - 35,569
-     - 1.19
-     - 1.9%
+     - 35,315
+     - 1.23
+     - 2.0%
    * - Total
      -
-     - 62.45
+     - 62.43
      - 100.0%
 
-The SRAMs take 85% of the slice's power. Their Liberty views give 31.10 mW, and sign-off adds the 22 mW that the limits assume, so the slice's total counts the SRAMs at 53.10 mW. The other 9.35 mW are the slice's standard cells, about half of it in the scan flops.
+The SRAMs take 85% of the slice's power. Their Liberty views give 31.09 mW, and sign-off adds the 22 mW that the limits assume, so the slice's total counts the SRAMs at 53.09 mW. The other 9.34 mW are the slice's standard cells, about half of it in the scan flops.
 
-.. list-table:: Power of bisf_top (spine-27, fifth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
+.. list-table:: Power of bisf_top (spine-29, sixth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
    :header-rows: 1
 
    * - Class
@@ -282,33 +282,33 @@ The SRAMs take 85% of the slice's power. Their Liberty views give 31.10 mW, and 
    * - Slices as macros, 62.8 mW each (estimate)
      - 8
      - 502.40
-     - 95.7%
+     - 95.4%
    * - Flops and latches
-     - 4,894
-     - 3.39
+     - 4,896
+     - 3.41
      - 0.6%
    * - Clock tree and clock gates
-     - 373
-     - 2.32
+     - 427
+     - 2.14
      - 0.4%
    * - Hold buffers
-     - 5,608
-     - 0.59
-     - 0.1%
+     - 6,602
+     - 0.88
+     - 0.2%
    * - Other buffers
-     - 17,789
-     - 15.11
-     - 2.9%
+     - 17,941
+     - 16.67
+     - 3.2%
    * - Logic
-     - 8,677
-     - 1.13
+     - 8,728
+     - 1.23
      - 0.2%
    * - Total
      -
-     - 524.93
+     - 526.73
      - 100.0%
 
-At the top each slice is a macro at a fixed 62.8 mW, which does not follow the top's activity. The top's own cells draw 22.53 mW, and the 11,817 repeaters of the spine buses (the ``spine_`` and ``merge_`` buffers) take 12.07 mW of the other buffers. The fifth sign-off gives the slice 0.35 mW less than the 62.8 mW that the top counts, so the unit's 524.93 mW is 2.84 mW above the 522.10 mW that the slice's own figure from that run would give.
+At the top each slice is a macro at a fixed 62.8 mW, which does not follow the top's activity. The top's own cells draw 24.33 mW, and the 12,698 repeaters of the spine buses (the ``spine_`` and ``merge_`` buffers) take 13.92 mW of the other buffers. The sixth sign-off gives the slice 0.37 mW less than the 62.8 mW that the top counts, so the unit's 526.73 mW is 2.96 mW above the 523.77 mW that the slice's own figure from that run would give.
 
 Scan and memory BIST
 --------------------
@@ -319,14 +319,14 @@ Each slice has eight chains and the top eight segments of its own. Top chain ``k
    :start-after: .. begin scan
    :end-before: .. end scan
 
-The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-3 and of the whole unit on spine-27, and both pass (``runs/signoff_fifth.rst``).
+The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-4 and of the whole unit on spine-29, and both pass (``runs/signoff_sixth.rst``).
 
-A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,418 cycles from the request until the slices reopen, against the specification's 20,000, and the gate-level BIST run on route-3 and spine-27 reports a pass for all 88 macros. A core reset aborts a run.
+A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,418 cycles from the request until the slices reopen, against the specification's 20,000, and the gate-level BIST run on route-4 and spine-29 reports a pass for all 88 macros. A core reset aborts a run.
 
 1.1 GHz grade
 -------------
 
-The 1.1 GHz grade runs the core clock at 909 ps in ``func`` and ``bist``. Its layouts, slice grade-1 and top grade-1, are release 1.0's with cells swapped to their twins of a lower threshold voltage (``runs/grade_1g1.rst``), so the outlines, pins, supply pins, routing and clock trees are release 1.0's and the abstracts are the same. ``make GRADE=1g1 views`` writes the grade's hand-off views into ``build/1g1/handoff``. Their netlists hold SLVT cells, 1,046 in each slice and 243 at the top, so a chip must read the kit's SLVT views as well. The top's link budgets at the west edge are the same in picoseconds as at 1.0 GHz, and the slice keeps 300 ps of each core-clock port path, which at 909 ps leaves the top 609 ps.
+The 1.1 GHz grade runs the core clock at 909 ps in ``func`` and ``bist``. Its layouts, slice grade-1 and top grade-1, are release 1.0's with cells swapped to their twins of a lower threshold voltage (``runs/grade_1g1.rst``), so the outlines, pins, supply pins, routing and clock trees are release 1.0's and the abstracts are the same. Grade-1 keeps release 1.0's count of U ways in ``VALID_COUNT`` and is not made from route-4 and spine-29. Its build starts from release 1.0's layouts and holds them to their DEF digests, so ``make GRADE=1g1`` runs at commit a6196f1 and stops at that check on later commits. There, ``make GRADE=1g1 views`` writes the grade's hand-off views into ``build/1g1/handoff``. Their netlists hold SLVT cells, 1,046 in each slice and 243 at the top, so a chip must read the kit's SLVT views as well. The top's link budgets at the west edge are the same in picoseconds as at 1.0 GHz, and the slice keeps 300 ps of each core-clock port path, which at 909 ps leaves the top 609 ps.
 
 The slice's Liberty model depends on the period at which it is written where a path passes a latch. Written at 909 ps, it gives ``scan_in[2]`` to ``scan_in[7]`` 602.7 ps of setup at SS against the head latch's opening edge, and written at 1000 ps it gives 148.2 ps against its closing edge. Only scan data cross these pins, and outside shift no functional output of the slice depends on them (the slice's equivalence check leaves ``scan_in`` free with ``scan_en`` at 0). With the grade's slice model, the top's constraints therefore give each scan hop from ``clk`` into a slice a second cycle in ``func`` and ``bist``, with hold on the first edge (``SCAN_HOP_CYCLES`` 2, which the grade's build and sign-off set), and a chip that times the unit from that model must do the same. Hops that cross to ``ring_clk`` keep their one-cycle bound. Release 1.0's model, written at 1000 ps, meets the hops in one cycle, and release 1.0's constraints keep that bound.
 
@@ -360,15 +360,15 @@ The top's analysis counts each slice at the power of the slice's own sign-off at
 Open items
 ----------
 
-The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto the SRAMs' 0.096 um M4 supply bars stand alone and break M4.W.3 (10,285 markers in the 607 windows drawn on spine-27). The slice's own run, which reads the SRAMs' pins, passes. ``make check-sram-bars`` stands in for the top's DRC: every marker must lie on an SRAM's M4 pin shape, placed as the GDS places the SRAM, and on spine-27 every one does. The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034, and ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no devices.
+The top's DRC on abstract SRAMs fails in sign-off. The top's run reads the SRAMs inside the slice's GDS as empty cells, so the slice's vias onto the SRAMs' 0.096 um M4 supply bars stand alone and break M4.W.3 (8,604 markers in the 607 windows drawn on spine-29). The slice's own run, which reads the SRAMs' pins, passes. ``make check-sram-bars`` stands in for the top's DRC. It reads sign-off's drc items and violations list and fails on any drc item other than M4.W.3's that did not pass, on any marker of another rule that sign-off judges, on any M4.W.3 marker off an SRAM's M4 pin shape (placed as the GDS places the SRAM), and on a count of markers in the rules that sign-off leaves unjudged, because stock blocks break them too, that differs from sign-off's. On spine-29 every M4.W.3 marker lies on an SRAM pin, no other judged rule has a marker, and the 417,051 unjudged markers in 16 rules match sign-off's count. The DRC deck ran on 57 of the slice's 285 windows and 607 of the top's 3,034, and ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no devices.
 
-Under ``signoff run --release``, which allows nothing open, this item fails the top's run, and every other check passes (``runs/signoff_fifth.rst``). ``signoff/pending`` lists every open item with its figure:
+Under ``signoff run --release``, which allows nothing open, this item failed release 1.0's top run, and every other check passed (``runs/signoff_fifth.rst``). The release run was not made on spine-29. ``signoff/pending`` lists every open item with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on route-3 and spine-27
+     - Figure on route-4 and spine-29
    * - ``bisf_top:drc``
      - The DRC on abstract SRAMs above, a fault of the sign-off tool.
 

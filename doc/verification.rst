@@ -66,13 +66,13 @@ Runs
      - Beat 1 held back by up to 37 cycles. Three writes and a host read of one line, with and without a sharer that holds the first write. Host reads and write misses of one set back to back, then write hits while two more lines of the set are read, with exact BISnp vectors and ``VALID_COUNT``. A ninth read into a full set evicts one line with BISnpInv to exactly its sharers, the evicted line's next write does not snoop, and a write to a line being evicted waits for the eviction's BIRsp and does not snoop. Eight writes waiting for BIRsp hold every way of a set in every slice, and a ninth read waits until one commits and takes its way without an eviction, while write misses to other sets of the slice each leave on ``cmt_`` exactly 12 cycles after ``wreq_``, and so do four misses beside a waiting eviction. BISnpData to an E owner answered RspS and RspI, own reads against sharers and by the only sharer, reads by the owner of an E line. Writes that wait for BIRsp fill every write tracker of every slice, with ``TRACKER_LIMIT`` at 23 in the even slices, while ``SLICE_STATUS`` counts exactly that many active trackers and two more writes to lines already being written queue behind them. The answers then return youngest first. Every read tracker of every slice sends BISnpData to an E owner at once, every second owner answers RspS and the others RspI, and a write to each line then snoops exactly the hosts that remain. In every slice two write misses to one set, sent back to back, leave on ``cmt_`` 12 and 14 cycles after their beat 0, because the set lock keeps the second at L0 until the first has decided at L3.
      - ``model_completion_before_bisnp``, ``model_victim_after_first_pass``, ``model_read_overtakes_write_at_l0``, ``model_same_set_back_to_back``, ``model_line_order_after_wake``. Review rows 1, 3, 15, 20, 21 and 22.
    * - ``+test=errors``
-     - First, each slice takes a double-bit error that includes a state bit, in slices 0 to 3 in the word that invalidates an S entry and in slices 4 to 7 in the word that allocates an S or E entry. Each U way made of these words must count exactly once in ``VALID_COUNT``, and those of slices 0 to 3 must keep their slices from idle and have a memory BIST start refused until a core reset clears them. Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (13), ``ECC_CORRECTED`` counts each, the next miss takes 12 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked.
+     - First, each slice takes a double-bit error that includes a state bit, in slices 0 to 3 in the word that invalidates an S entry and in slices 4 to 7 in the word that allocates an S or E entry. Each U way made of these words must count exactly once in ``VALID_COUNT``, and those of slices 0 to 3 must keep their slices from idle and have a memory BIST start refused until a core reset clears them. Four single-bit errors injected one after another into one entry: each costs a miss in the set exactly one extra cycle (13), ``ECC_CORRECTED`` counts each, the next miss takes 12 again, and the entry keeps its sharers. A double-bit error in two tag bits: the write that meets it and every later write to a line of the set send BISnpInv to all 16 hosts, a shared read sends BISnpData and an own read BISnpInv to every other host, ``ECC_UNCORRECTABLE`` counts once and the U way stays valid. BIRsp to idle trackers, from hosts not pending, twice in one cycle and RspS to BISnpInv count in ``PROTOCOL_ERRORS`` and release nothing. Unmapped addresses, writes to read-only registers and hop counts of 9 and 15 return errors. ``TRACKER_LIMIT`` range and a limit of one. A BIRsp from before a core reset, with the old BITag and with the new write's tracker, counts in ``STALE_RESPONSES`` and does not release the write, and one stale response on every lane in one cycle counts eight more. Every slice gets eight responses to idle trackers in one cycle, one on each lane, which count in its ``PROTOCOL_ERRORS``. Single-bit errors through ``ERR_INJECT`` then flip every fifth bit of the code word in each slice, starting at the slice number, so that the slices together cover all 60 coded bits, and each slice ends with a flip of an uncoded bit (63:60), which is no error. The write that meets each flip comes right behind a host read's decision in the slice or right ahead of two more host reads, it snoops exactly the line's sharer, and the entries written around it keep theirs. A shared read of a line that keeps its own way in a U set sends BISnpData to every host but the reader, and an update reaches L0 as a lookup that met a single-bit error leaves L1, at a different gap in each slice. Every error counter is then checked. No run checks that the write-back of a corrected word, or a copy flipped by ``ERR_INJECT``, leaves the four copies of the valid flag as the next uncorrectable word needs them.
      - ``model_stale_birsp_after_reset``. Review rows 2, 24 and 26.
    * - ``+test=resets``
      - Random traffic throughout. Both resets at their minimum lengths from time zero. A core reset alone with random valid inputs during it: all traffic is dropped, and a write beat and a host read are sent in the cycle after the first credit. A ring reset alone during an access: the response is lost, flits in the three ignored cycles change nothing, a read in the fourth cycle is answered, and core traffic goes on. Both resets at their minimum lengths together, with the ring reset inside the core reset and the core reset inside the ring reset. Reads during a core reset return errors. A core reset placed in each of the first 16 ``ring_clk`` cycles of a read and of a write of ``TRACKER_LIMIT``: a read returns the old value or an error, and the register holds its reset value afterwards. A write header to slice 0 is cut by a ring reset where its data flit would come: no response returns and ``TRACKER_LIMIT`` keeps its value.
      - Review row 12.
    * - ``+test=faults``
-     - Three SRAM cells that no function uses are stuck at one by plusargs of the SRAM models (``+stuck_way``, ``+stuck_payload``, ``+stuck_tracker`` with an instance path): bit 63 of a way word, which is uncoded, payload word 63 and tracker word 31, which ``TRACKERS`` = 28 leaves unused. A march must then set exactly those macros' bits in ``BIST_RESULT``. Meanwhile 65,600 BIRsp to trackers that wait for nothing flood slice 2 on all eight lanes, after which its ``PROTOCOL_ERRORS`` reads FFFF (saturated), the next slice 0 and ``STALE_RESPONSES`` 0. Then every write tracker of each slice with a stuck payload or tracker cell holds a write waiting for BIRsp, with data bit 255 of beat 1 and requester ID bit 11 clear, and each must commit and complete unchanged. The run is made twice: with the cells in slice 3's way 5, slice 6's payload and slice 0's tracker SRAM 1, and at ``+seed=2`` in slice 1's way 0, slice 5's payload and slice 5's tracker SRAM 0.
+     - Three SRAM cells whose value no function depends on are stuck at one by plusargs of the SRAM models (``+stuck_way``, ``+stuck_payload``, ``+stuck_tracker`` with an instance path): bit 63 of a way word, which is uncoded and one of four copies of the valid flag that only an uncorrectable word's vote reads, payload word 63 and tracker word 31, which ``TRACKERS`` = 28 leaves unused. A march must then set exactly those macros' bits in ``BIST_RESULT``. Meanwhile 65,600 BIRsp to trackers that wait for nothing flood slice 2 on all eight lanes, after which its ``PROTOCOL_ERRORS`` reads FFFF (saturated), the next slice 0 and ``STALE_RESPONSES`` 0. Then every write tracker of each slice with a stuck payload or tracker cell holds a write waiting for BIRsp, with data bit 255 of beat 1 and requester ID bit 11 clear, and each must commit and complete unchanged. The run is made twice: with the cells in slice 3's way 5, slice 6's payload and slice 0's tracker SRAM 1, and at ``+seed=2`` in slice 1's way 0, slice 5's payload and slice 5's tracker SRAM 0.
      - The march's fail path, the counters' saturation and the payload and tracker SRAM address of every write tracker. The run fails if it names no stuck cell.
    * - ``+test=random +seed=N``
      - Shared and own reads, writes and silent drops on 32 lines, ten of them in one set, with answer delays from 0 to 300 cycles, back-pressure on every receiver and idle cycles between beats. An even seed also limits two slices to one to four write trackers.
@@ -150,25 +150,25 @@ The last mutant run (``signoff run --only design,bench,mutants`` on the RTL with
 
 The reset value of the L0 read preference inverted in slice 5, which survived the earlier mutant runs, is caught by ``+test=bist``, whose first run after the reset then finds the host read served first in that slice. The same mutant, applied by hand to a copy of the RTL, fails that check, and a copy whose L0 always prefers the write fails the check of the second run. The enable of the filter write's way register in slice 5 stuck at 1 was caught by the errors run until the write port register moved every write one cycle later against host reads and BIRsp. The errors run and the same-set case of the collisions run now send their timed writes ``WRITE_PORT_CYCLES`` earlier, and catch it again.
 
-The fifth full sign-off gave the top the same figures and the same seven survivors. Its slice run caught 29 of the slice's 30 mutants and all 20 in control logic. The survivor, mutant 5, holds the compare ``i > int'(last)`` of ``bisf_round_robin`` at 0 in the commit pick (``u_commit.u_pick.upper``). In the mutant netlist this is the compare of bit 9 alone, so write tracker 9 never joins the requests above the last grant. It is then picked only by the lower search, which takes the lowest ready tracker, that is, only when no other tracker above the last grant and none of trackers 0 to 8 is ready. For that tracker the round robin becomes a fixed priority. The command's own proof of the survivor stopped at its conflict limit.
+The fifth and sixth full sign-offs gave the top the same figures and the same seven survivors. Their slice runs caught 29 of the slice's 30 mutants and all 20 in control logic. The survivor, mutant 5, holds the compare ``i > int'(last)`` of ``bisf_round_robin`` at 0 in the commit pick (``u_commit.u_pick.upper``). In the mutant netlist this is the compare of bit 9 alone, so write tracker 9 never joins the requests above the last grant. It is then picked only by the lower search, which takes the lowest ready tracker, that is, only when no other tracker above the last grant and none of trackers 0 to 8 is ready. For that tracker the round robin becomes a fixed priority. The command's own proof of the survivor stopped at its conflict limit.
 
-The survivor is not equivalent at the ports. When tracker 9 and a tracker above the last grant are ready together, the two writes leave on ``cmt_`` in the other order. The interface specification leaves the order of different lines free, so that alone is allowed. Under sustained load, however, trackers 0 to 8 can be ready again each time the pick wraps, and tracker 9 then waits with its write and its completion for as long as the load lasts. No run measures how long a ready write waits for the commit port, and every run drains its traffic, so the held write commits late but commits, and the scoreboard passes. It is a test gap. A test that keeps one slice's trackers busy behind a held commit port and bounds every write's wait would catch it. The testbench is locked for this release and cannot take that test, so the survivor stays listed here as a test gap.
+The survivor is not equivalent at the ports. When tracker 9 and a tracker above the last grant are ready together, the two writes leave on ``cmt_`` in the other order. The interface specification leaves the order of different lines free, so that alone is allowed. Under sustained load, however, trackers 0 to 8 can be ready again each time the pick wraps, and tracker 9 then waits with its write and its completion for as long as the load lasts. No run measures how long a ready write waits for the commit port, and every run drains its traffic, so the held write commits late but commits, and the scoreboard passes. It is a test gap. A test that keeps one slice's trackers busy behind a held commit port and bounds every write's wait would catch it. No run of the testbench has that test yet, so the survivor stays listed here as a test gap.
 
 Equivalence
 -----------
 
-In the fifth full sign-off, sign-off proved the routed netlist of the slice equal to its synthesized netlist at every compare point. Its comparison of the synthesized netlist with the RTL passed but is not a full proof. Of its 28,637 compare points (454 outputs, the next state, clock and reset of each of 9,070 registers, and 973 macro inputs), 90 were left undecided and rest on random simulation alone, 64 runs of 20,000 cycles that found no difference. Both comparisons hold ``scan_en`` and ``test_mode`` at 0 and leave out the eight ``scan_out`` bits.
+In the sixth full sign-off, sign-off proved the routed netlist of the slice (route-4) equal to its synthesized netlist at every compare point. Its comparison of the synthesized netlist with the RTL passed but is not a full proof. Of its 28,661 compare points (454 outputs, the next state, clock and reset of each of 9,078 registers, and 973 macro inputs), 88 were left undecided and rest on random simulation alone, 64 runs of 20,000 cycles that found no difference. Both comparisons hold ``scan_en`` and ``test_mode`` at 0 and leave out the eight ``scan_out`` bits.
 
 .. list-table::
    :header-rows: 1
 
    * - Undecided points
      - Count
-   * - Bits 53, 54, 55 and 59 of the write data (``wd_in``) of each way SRAM, ``u_way_0.u_mem`` to ``u_way_7.u_mem``
-     - 32
-   * - Next state of ``u_sf_decide.s3_syndrome`` (49 of its 56 bits), ``u_sf_decide.s3_unfixed`` (8 bits) and ``u_sf_decide.s3_error``
-     - 58
+   * - Bits 53, 54 and 55 of the write data (``wd_in``) of each way SRAM, ``u_way_0.u_mem`` to ``u_way_7.u_mem``, and bit 59 of ``u_way_4.u_mem`` to ``u_way_7.u_mem``
+     - 28
+   * - Next state of ``u_sf_decide.s3_syndrome`` (51 of its 56 bits), ``u_sf_decide.s3_unfixed`` (8 bits) and ``u_sf_decide.s3_error``
+     - 60
 
 Every one of these points is SEC-DED logic. Bits 53 to 59 of a way word are its check bits, and the three registers hold the syndromes of the eight words read at L2 and the error flags derived from them. The log of the comparison shows only that the solver left these points undecided at its conflict limit, so the reason is not known.
 
-The project's own equivalence job of the same run (``make equiv-views``, Integration notes, View checks) proved the synthesized netlist equal to the synthesis tool's own reading of the RTL at every output and every macro input pin, these 32 SRAM bits included, from a reset and with ``scan_en`` at 0, and left no point open. It does not pair registers, so the syndrome registers are covered there only through the outputs and SRAM inputs that they drive.
+The project's own equivalence job of the same run (``make equiv-views``, Integration notes, View checks) proved the synthesized netlist equal to the synthesis tool's own reading of the RTL at every output and every macro input pin, these 28 SRAM bits included, from a reset and with ``scan_en`` at 0, and left no point open. It does not pair registers, so the syndrome registers are covered there only through the outputs and SRAM inputs that they drive.
