@@ -168,10 +168,10 @@ if {$mode ne "shift" && [llength $scan_heads]} {
   # 1000 ps gives 148.2 ps against its closing edge, and the hops then read up to 250 ps short in func.
   # with SCAN_HOP_CYCLES 2, which a speed grade's build and sign-off set, they get a second cycle, with
   # hold on the first edge; the hops that cross to ring_clk keep their one-cycle bound, which wins over a
-  # multicycle, and a false path ending on these pins matched no path. release 1.0's slice views, written
-  # at 1000 ps, meet the hops in one cycle, and its build and sign-off keep that tighter bound: the second
-  # cycle changed the top's first repair after the tree, and a build from a clean checkout then grew
-  # another top of 39,281 cells in place of release 1.0's 37,341
+  # multicycle, and a false path ending on these pins matched no path. the 1.0 GHz slice views, written
+  # at 1000 ps, meet the hops in one cycle, and the 1.0 GHz build and sign-off keep that tighter bound: the
+  # second cycle changed the top's first repair after the tree, and a build of release 1.0 from a clean
+  # checkout then grew another top of 39,281 cells in place of 37,341
   if {[info exists ::env(SCAN_HOP_CYCLES)] && $::env(SCAN_HOP_CYCLES) == 2} {
     set_multicycle_path 2 -setup -from [get_clocks clk] -to [get_pins u_slice_*/scan_in*]
     set_multicycle_path 1 -hold -from [get_clocks clk] -to [get_pins u_slice_*/scan_in*]

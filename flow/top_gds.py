@@ -9,7 +9,7 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macros = ["fakeram_256x64", "fakeram7_64x256", "fakeram_32x46"]
 
-# release 1.0 has RVT and LVT cells only, and a speed grade's threshold swap
+# the 1.0 GHz design has RVT and LVT cells only, and a speed grade's threshold swap
 # brings SLVT cells, whose views are read only where the DEF names them
 with open(def_file) as design:
     thresholds = ["R", "L", "SL"] if "_ASAP7_75t_SL " in design.read() else ["R", "L"]

@@ -40,7 +40,7 @@ foreach file $inputs {
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit_libs {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 # sign-off prepares the sequential cells of the thresholds that a level uses,
-# so a speed grade's SLVT flops come from there and release 1.0 has none; the
+# so a speed grade's SLVT flops come from there and the 1.0 GHz design has none; the
 # grade swaps no clock gate, so the kit's own SLVT views serve otherwise
 foreach vt {RVT LVT SLVT} {
   dict for {group release} $kit_libs {

@@ -1,4 +1,4 @@
-# bisf_slice at the specification's 1.0 GHz: release 1.0's layouts in build/flow
+# bisf_slice at the specification's 1.0 GHz: the layouts in build/flow
 include = ["signoff/bisf_slice.limits.toml", "signoff/bisf_slice_common.toml"]
 design = "designs/bisf_slice.json"
 # a speed grade's layouts judged at 1.0 GHz record under a name of their own

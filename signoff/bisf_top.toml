@@ -1,4 +1,4 @@
-# bisf_top at the specification's 1.0 GHz: release 1.0's layouts in build/flow
+# bisf_top at the specification's 1.0 GHz: the layouts in build/flow
 include = ["signoff/bisf_top.limits.toml", "signoff/bisf_top_common.toml"]
 design = "designs/bisf_top.json"
 # a speed grade's layouts judged at 1.0 GHz record under a name of their own
@@ -32,7 +32,8 @@ name = "bist"
 sdc = ["constraints/bisf_top.sdc"]
 vars = { SDC_MODE = "bist", CORE_PERIOD = "1000", SCAN_HOP_CYCLES = "$scan_hop_cycles" }
 
-# each slice draws the power of its own sign-off run (route-2, 62.8 mW, of
-# which 53 mW in its SRAMs), which its timing view does not state
+# each slice draws a fixed 62.8 mW, which its timing view does not state: a
+# little above the slice's own sign-off figure (62.43 mW on route-4, 53.09 mW
+# of it in the SRAMs)
 [power.macro_mw]
 bisf_slice = 62.8
