@@ -204,7 +204,7 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - lesser
      - None in the design: a ``tool:`` row in ``signoff/pending``. ``make check-sram-bars`` stands in. It reads sign-off's drc items and violations list and fails on any drc item but M4.W.3's that did not pass, on any marker of another rule that sign-off judges, on an M4.W.3 marker off an SRAM's M4 pin shape, and on a count of markers in the rules that sign-off leaves unjudged (those that stock blocks break too) that differs from sign-off's.
      - sign-off drc of the top, ``make check-sram-bars`` and its bad cases
-     - open (``tool:`` row): on spine-27 rebuilt to its DEF digest, 10,285 M4.W.3 markers all on SRAM pins, no marker of another judged rule and 404,183 unjudged markers in 15 rules, as sign-off counts them; on spine-28, 8,604, none and 417,040 in 16 rules; on spine-29 in the sixth sign-off, 8,604, none and 417,051 in 16 rules. ``make check-sram-bars`` passes on all three, and its three bad cases are refused (``runs/signoff_sixth.rst``)
+     - open (``tool:`` row): on spine-27 rebuilt to its DEF digest, 10,285 M4.W.3 markers all on SRAM pins, no marker of another judged rule and 404,183 unjudged markers in 15 rules, as sign-off counts them; on spine-28, 8,604, none and 417,040 in 16 rules; on spine-29 in the sixth and seventh sign-offs, 8,604, none and 417,051 in 16 rules. ``make check-sram-bars`` passes on all three, and its three bad cases are refused (``runs/signoff_sixth.rst``, ``runs/signoff_seventh.rst``)
    * - 33
      - The 1.1 GHz grade's top swap timed release 1.0's top on parasitics extracted before its last slew repair, with ten nets and their new buffers missing. The swap read +7.9 ps, and sign-off read ``wreq_tag[8]`` -32.7 ps, ``u_bist.idle_q[3]`` -25.0 ps and ``cpl_tag[1]`` -13.7 ps at SS.
      - serious
@@ -264,10 +264,10 @@ Each row gives a case that failed on an earlier form of the plan, its severity, 
      - lesser
      - Every filter word carries four copies of its valid flag in the uncoded bits 63:60, which the two flipped bits of an uncorrectable word never reach. The U rewrite counts the way as new unless three or more copies are set.
      - ``+test=errors`` (U ways made of an invalid word with flips 51 and 10, 52 and 10, 51 and 52, and 59 and 51, and of S and E entries with flips 51 and 10, 52 and 10, 59 and 51, and 53 and 52)
-     - passed: bench in the sixth sign-off (commit 5b56ae6); on the RTL of commit a6196f1 the same run fails (``VALID_COUNT`` 0 where 1 is expected, and 2 where 1)
+     - passed: bench in the seventh sign-off (release 1.0.1, commit 78db8db); on the RTL of commit a6196f1 the same run fails (``VALID_COUNT`` 0 where 1 is expected, and 2 where 1)
    * - 43
      - The top rebuilt on the slice of row 42 (spine-28) routed one subtree of its register tree late: the 362 registers below ``clkbuf_4_2_0_clk`` arrived 17 to 28 ps after the registers' mean at SS, 30 ps of it on the wire into that buffer, and the top's registers spread over 36.2 ps against the 30 ps allowed.
      - lesser
      - A routed clock ECO ahead of the setup ECO takes a late subtree's clock one level up the tree and puts delay buffers ahead of it while the spread narrows (``flow/top_clock_eco.tcl``).
      - ``make check-clock`` in ``make signoff``
-     - passed: ``make check-clock`` on spine-29 in the sixth sign-off, 28.5 ps at SS and 20.8 ps at FF against 30 ps, where spine-28 read 36.2 ps (``runs/signoff_sixth.rst``)
+     - passed: ``make check-clock`` on spine-29 in the seventh sign-off, 28.5 ps at SS and 20.8 ps at FF against 30 ps, where spine-28 read 36.2 ps (``runs/signoff_sixth.rst``, ``runs/signoff_seventh.rst``)

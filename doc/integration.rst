@@ -3,7 +3,7 @@ Integration notes
 
 ``bisf_top`` is delivered as one hard block of 815.292 x 366.39 um that contains eight instances of the hard block ``bisf_slice`` (185.814 x 143.1 um). Every external signal port of ``bisf_top`` is on its west edge, and the core clock pin ``clk`` is at the middle of that edge. Signals use M2 to M7, and M8 and M9 carry the supply grid. The ports, their protocols and the registers are specified in the interface specification, and the floorplan and its derivation in the design plan.
 
-This is the design of commit 5b56ae6, release 1.0 (commit b203c59) with the count of U ways in ``VALID_COUNT`` mended and both levels laid out again. It is not yet a release (see the README). The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-4 and the top layout spine-29 of the sixth full sign-off (``runs/signoff_sixth.rst``). Each table names the runs that it comes from. The 1.1 GHz grade, made from release 1.0's layouts, is described in its own section.
+This is release 1.0.1 (commit 78db8db): release 1.0 (commit b203c59) with the count of U ways in ``VALID_COUNT`` mended and both levels laid out again. The slice passes sign-off. The top passes every sign-off check except its DRC, which stays open on abstract SRAMs (see Open items). The figures in this document come from the slice layout route-4 and the top layout spine-29 of the seventh full sign-off (``runs/signoff_seventh.rst``). Each table names the runs that it comes from. The 1.1 GHz grade, made from release 1.0's layouts, is described in its own section.
 
 Hand-off views
 --------------
@@ -37,7 +37,7 @@ Hand-off views
 
 Each Liberty model is written in a session with only its corner loaded, from the level's constraints without driving cells and on the parasitics above. The setup and hold arcs at the inputs contain the level's own OCV (5%, and 10% on the SRAMs), since a user derates no check. The clock-to-output arcs and the clock tree arcs are nominal, and a user applies its own OCV to them as to any cell. The wire from an output's last cell to its pin is given as the output pin's capacitance, and a timer adds it to the load outside. The models are written in ``func``. Their arcs from ``scan_in`` pass through the transparent head latches of the chains. The top's model also holds the paths of its reset ports that the unit's constraints treat as exceptions. The combinational arcs from ``rst_n`` to ``wreq_credit``, ``hrd_credit`` and ``birsp_credit`` and from ``ring_rst_n`` to ``ring_out_valid`` are false paths there, and a chip must declare them false too. The setup and hold arcs of both resets stand for paths that the constraints bound by a maximum delay of 1 ns to the reset synchronizers.
 
-The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-4 and spine-29 in the sixth sign-off, and ``make check-views`` and ``make equiv-views`` passed on them.
+The views described here were written by the view writers of this revision (``flow/views.tcl``, ``flow/top_views.tcl``) from route-4 and spine-29 in the seventh sign-off, and ``make check-views`` and ``make equiv-views`` passed on them.
 
 View checks
 -----------
@@ -65,7 +65,7 @@ Sign-off does not judge a block's views against its layout, so the project check
 
 The tolerance of ``check-liberty`` is 3 ps. A view's output tables hold a few loads, and a timer interpolates linearly between them. On route-4 and spine-29 this put the arcs up to 1.55 ps from the layout, and the setup and hold arcs within 0.2 ps. A view written on the layout tool's own extraction, which the flow used before this revision, was up to 10 ps off, and a view of the wrong corner 237 ps. The inputs whose paths pass a transparent latch (``scan_in``, into its head latch) and those whose paths the constraints bound by an exception (``rst_n`` and ``ring_rst_n`` at the top) are listed and not compared, because the session's path search ends at the latch or the exception.
 
-.. list-table:: View checks on route-4 and spine-29 (sixth sign-off)
+.. list-table:: View checks on route-4 and spine-29 (seventh sign-off)
    :header-rows: 1
 
    * - Check
@@ -169,7 +169,7 @@ The top's clock runs from its pin as a buffered trunk along the spine, with a re
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The slice's registers spread over 22.2 ps at SS (sign-off's ``clock_skew_ns`` of route-4). Between the levels, ``make check-clock`` on spine-29 gives the top's registers on ``clk`` a spread of 28.5 ps at SS against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 45.9 ps at SS against the 68.5 ps that the port budgets leave for it (``runs/clock_plan.rst``). The top's spread holds only with the routed clock ECO (``flow/top_clock_eco.tcl``), which moves a late subtree of the register tree one level up and puts two delay buffers ahead of it (run record, sixth sign-off).
+The slice's registers spread over 22.2 ps at SS (sign-off's ``clock_skew_ns`` of route-4). Between the levels, ``make check-clock`` on spine-29 gives the top's registers on ``clk`` a spread of 28.5 ps at SS against the project's own limit of 30 ps, and the widest gap between a top register and a slice register 45.9 ps at SS against the 68.5 ps that the port budgets leave for it (``runs/clock_plan.rst``). The top's spread holds only with the routed clock ECO (``flow/top_clock_eco.tcl``), which moves a late subtree of the register tree one level up and puts two delay buffers ahead of it.
 
 A chip's clock tree must treat each clock pin of ``bisf_top`` as a sink whose insertion delay is the mean arrival at the port registers in the table (699.1 ps for ``clk`` at SS), because the budgets at the west edge count from that arrival. Sign-off timed every input of the unit, the clock pins included, as driven by a ``BUFx4_ASAP7_75t_R``. ``ring_clk`` is asynchronous to ``clk`` in ``func`` and ``bist``, and the unit crosses between them only through its own synchronizers and handshakes. In ``shift`` both clocks run at 100 MHz and were timed together from one tester edge at the unit's pins, so a chip that delivers them with different delays must time the shift with that difference.
 
@@ -223,14 +223,14 @@ The analysis assumes 2 mW for each way SRAM (256x64), 4 mW for the payload SRAM 
 Power by class
 ~~~~~~~~~~~~~~
 
-Sign-off reports power at TT in ``func`` on the routed layout and its extracted parasitics, with the switching activity of the testbench's workload run (``+test=workload``, 23,574.5 ns at 1 GHz). That simulation has no cell delays, so glitch power is left out. In the sixth full sign-off (run record "Sixth full sign-off: slice route-4, top spine-29, from a clean checkout") the slice route-4 draws 62.43 mW and the unit on spine-29 draws 526.73 mW, which the run record rounds to 62.4 mW and 526.7 mW. Both totals rest on the SRAMs' typical-only views and on the allowances above, and are estimates.
+Sign-off reports power at TT in ``func`` on the routed layout and its extracted parasitics, with the switching activity of the testbench's workload run (``+test=workload``, 23,574.5 ns at 1 GHz). That simulation has no cell delays, so glitch power is left out. In the seventh full sign-off (run record "Seventh full sign-off: release 1.0.1, slice route-4, top spine-29, from a clean checkout") the slice route-4 draws 62.43 mW and the unit on spine-29 draws 526.73 mW, which the run record rounds to 62.4 mW and 526.7 mW. Both totals rest on the SRAMs' typical-only views and on the allowances above, and are estimates.
 
 The tables below split these totals by class of instance. SRAMs are the ``fakeram`` cells, flops are the ``DFF``, ``SDF``, ``DLL`` and ``DHL`` cells (flip-flops and latches), the clock tree is every clock gate (``ICG``) and every instance whose name begins with ``clkbuf_``, ``clk_`` or ``ring_clk_`` or ends in ``_clock``, hold buffers are the instances named ``hold`` with a number, other buffers are the remaining ``BUF`` cells, and every other cell, inverters included, is logic. Fill and tap cells draw nothing and are not counted. The tables are generated by ``scripts/power_table.py`` from sign-off's power of each instance and the totals of the same run. The generator stops unless its classes add up, within 0.01 mW, to sign-off's own totals for the level, the macros, the flops, the clock and the remaining cells::
 
-    scripts/power_table.py build/signoff/bisf_slice/power/instances.tsv --macro-mw signoff/bisf_slice.limits.toml --run "route-4, sixth sign-off"
-    scripts/power_table.py build/signoff/bisf_top/power/instances.tsv --macro-mw signoff/bisf_top.toml --run "spine-29, sixth sign-off"
+    scripts/power_table.py build/signoff/bisf_slice/power/instances.tsv --macro-mw signoff/bisf_slice.limits.toml --run "route-4, seventh sign-off"
+    scripts/power_table.py build/signoff/bisf_top/power/instances.tsv --macro-mw signoff/bisf_top.toml --run "spine-29, seventh sign-off"
 
-.. list-table:: Power of bisf_slice (route-4, sixth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
+.. list-table:: Power of bisf_slice (route-4, seventh sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
    :header-rows: 1
 
    * - Class
@@ -272,7 +272,7 @@ The tables below split these totals by class of instance. SRAMs are the ``fakera
 
 The SRAMs take 85% of the slice's power. Their Liberty views give 31.09 mW, and sign-off adds the 22 mW that the limits assume, so the slice's total counts the SRAMs at 53.09 mW. The other 9.34 mW are the slice's standard cells, about half of it in the scan flops.
 
-.. list-table:: Power of bisf_top (spine-29, sixth sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
+.. list-table:: Power of bisf_top (spine-29, seventh sign-off) by class, ``+test=workload`` in ``func`` at TT (mW)
    :header-rows: 1
 
    * - Class
@@ -308,7 +308,7 @@ The SRAMs take 85% of the slice's power. Their Liberty views give 31.09 mW, and 
      - 526.73
      - 100.0%
 
-At the top each slice is a macro at a fixed 62.8 mW, which does not follow the top's activity. The top's own cells draw 24.33 mW, and the 12,698 repeaters of the spine buses (the ``spine_`` and ``merge_`` buffers) take 13.92 mW of the other buffers. The sixth sign-off gives the slice 0.37 mW less than the 62.8 mW that the top counts, so the unit's 526.73 mW is 2.96 mW above the 523.77 mW that the slice's own figure from that run would give.
+At the top each slice is a macro at a fixed 62.8 mW, which does not follow the top's activity. The top's own cells draw 24.33 mW, and the 12,698 repeaters of the spine buses (the ``spine_`` and ``merge_`` buffers) take 13.92 mW of the other buffers. The seventh sign-off gives the slice 0.37 mW less than the 62.8 mW that the top counts, so the unit's 526.73 mW is 2.96 mW above the 523.77 mW that the slice's own figure from that run would give.
 
 Scan and memory BIST
 --------------------
@@ -319,7 +319,7 @@ Each slice has eight chains and the top eight segments of its own. Top chain ``k
    :start-after: .. begin scan
    :end-before: .. end scan
 
-The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-4 and of the whole unit on spine-29, and both pass (``runs/signoff_sixth.rst``).
+The unit's chains are balanced within 0.01%, and the top's segments within 1.6%. ``make scan-shift-slice`` and ``make scan-shift-unit`` shift through every chain of route-4 and of the whole unit on spine-29, and both pass (``runs/signoff_seventh.rst``).
 
 A memory BIST run is started over the register ring by a write of 1 to bit 0 of ``BIST_CONTROL`` (hop 0, address 0x00). The top first closes every slice to new requests and waits 32 cycles for accepted work to drain. It refuses the start if a slice still has an active tracker or a valid filter entry. Otherwise it runs March C- with a solid and a checkerboard background over every address of all 88 macros, initializes every filter again and reopens the slices. Bit 0 of ``BIST_CONTROL`` reads 1 while the run lasts, bit 1 reports that it finished and bit 2 that it was refused. ``BIST_CYCLES`` (hop 0, address 0x01) gives the cycles from the request to the last compare. Each slice's ``BIST_RESULT`` (hops 1 to 8, address 0x06) holds a sticky fail bit for each of its macros: bits 7:0 the ways, bit 8 the payload SRAM and bits 9 and 10 the tracker SRAMs. A run takes 5,418 cycles from the request until the slices reopen, against the specification's 20,000, and the gate-level BIST run on route-4 and spine-29 reports a pass for all 88 macros. A core reset aborts a run.
 

@@ -150,14 +150,14 @@ The last mutant run (``signoff run --only design,bench,mutants`` on the RTL with
 
 The reset value of the L0 read preference inverted in slice 5, which survived the earlier mutant runs, is caught by ``+test=bist``, whose first run after the reset then finds the host read served first in that slice. The same mutant, applied by hand to a copy of the RTL, fails that check, and a copy whose L0 always prefers the write fails the check of the second run. The enable of the filter write's way register in slice 5 stuck at 1 was caught by the errors run until the write port register moved every write one cycle later against host reads and BIRsp. The errors run and the same-set case of the collisions run now send their timed writes ``WRITE_PORT_CYCLES`` earlier, and catch it again.
 
-The fifth and sixth full sign-offs gave the top the same figures and the same seven survivors. Their slice runs caught 29 of the slice's 30 mutants and all 20 in control logic. The survivor, mutant 5, holds the compare ``i > int'(last)`` of ``bisf_round_robin`` at 0 in the commit pick (``u_commit.u_pick.upper``). In the mutant netlist this is the compare of bit 9 alone, so write tracker 9 never joins the requests above the last grant. It is then picked only by the lower search, which takes the lowest ready tracker, that is, only when no other tracker above the last grant and none of trackers 0 to 8 is ready. For that tracker the round robin becomes a fixed priority. The command's own proof of the survivor stopped at its conflict limit.
+The fifth, sixth and seventh full sign-offs gave the top the same figures and the same seven survivors. Their slice runs caught 29 of the slice's 30 mutants and all 20 in control logic. The survivor, mutant 5, holds the compare ``i > int'(last)`` of ``bisf_round_robin`` at 0 in the commit pick (``u_commit.u_pick.upper``). In the mutant netlist this is the compare of bit 9 alone, so write tracker 9 never joins the requests above the last grant. It is then picked only by the lower search, which takes the lowest ready tracker, that is, only when no other tracker above the last grant and none of trackers 0 to 8 is ready. For that tracker the round robin becomes a fixed priority. The command's own proof of the survivor stopped at its conflict limit.
 
 The survivor is not equivalent at the ports. When tracker 9 and a tracker above the last grant are ready together, the two writes leave on ``cmt_`` in the other order. The interface specification leaves the order of different lines free, so that alone is allowed. Under sustained load, however, trackers 0 to 8 can be ready again each time the pick wraps, and tracker 9 then waits with its write and its completion for as long as the load lasts. No run measures how long a ready write waits for the commit port, and every run drains its traffic, so the held write commits late but commits, and the scoreboard passes. It is a test gap. A test that keeps one slice's trackers busy behind a held commit port and bounds every write's wait would catch it. No run of the testbench has that test yet, so the survivor stays listed here as a test gap.
 
 Equivalence
 -----------
 
-In the sixth full sign-off, sign-off proved the routed netlist of the slice (route-4) equal to its synthesized netlist at every compare point. Its comparison of the synthesized netlist with the RTL passed but is not a full proof. Of its 28,661 compare points (454 outputs, the next state, clock and reset of each of 9,078 registers, and 973 macro inputs), 88 were left undecided and rest on random simulation alone, 64 runs of 20,000 cycles that found no difference. Both comparisons hold ``scan_en`` and ``test_mode`` at 0 and leave out the eight ``scan_out`` bits.
+In the seventh full sign-off, sign-off proved the routed netlist of the slice (route-4) equal to its synthesized netlist at every compare point. Its comparison of the synthesized netlist with the RTL passed but is not a full proof. Of its 28,661 compare points (454 outputs, the next state, clock and reset of each of 9,078 registers, and 973 macro inputs), 88 were left undecided and rest on random simulation alone, 64 runs of 20,000 cycles that found no difference. Both comparisons hold ``scan_en`` and ``test_mode`` at 0 and leave out the eight ``scan_out`` bits.
 
 .. list-table::
    :header-rows: 1

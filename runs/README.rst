@@ -307,4 +307,4 @@ Each run below was made from the commit named in its record. Timing is at the sl
      - 6,721
      - 39,281
 
-Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-19: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire, hold on sign-off's extraction, the clock trunk, the scan head latches, the port paths and the setup ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``signoff_third.rst`` (the third, of route-3, spine-15 and spine-19), ``clock_plan.rst`` (spine-20 to spine-26: the clock between the levels), ``signoff_fourth.rst`` (the fourth full sign-off, of route-3 and spine-26, from a clean checkout), ``signoff_fifth.rst`` (spine-27: the slew behind ``test_mode``, and the fifth full sign-off, of route-3 and spine-27, the release run), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers), ``grade_gap.rst`` (release 1.0's layouts timed at 909 ps, by path class), ``grade_1g1.rst`` (grade-1: the threshold swap for 1.1 GHz and its sign-off), ``grade_clean_build.rst`` (grade-1 from a clean checkout of 098eebd, whose release top was not release 1.0's), ``grade_release_run.rst`` (grade-1 from a clean checkout of 2bb220d), ``signoff_sixth.rst`` (route-4, spine-28 and spine-29: the count of U ways, the stand-in for the top's DRC, the routed clock ECO and the sixth full sign-off). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-4 and spine-29, ``bisf_slice_1g1.png`` and ``bisf_top_1g1.png`` from the final DEFs of grade-1 (``make GRADE=1g1 pictures``), and ``bisf_unit.png``, the whole unit with the SRAMs inside the slices, drawn by ``flow/unit_picture.py`` from the same DEFs (``make pictures``).
+Records: ``slice_size.rst`` (synth-1, synth-2), ``placement_trial.rst`` (place-1, place-2), ``bench_first.rst`` (the first testbench and mutant runs), ``slice_backend.rst`` (route-1 and its sign-off runs), ``top_backend_trial.rst`` (the top's first clock tree and routing, which failed), ``top_spine.rst`` (spine-1 to spine-19: the spine buses, the clock rebalance after routing, the routed ECO, the repeaters on every long wire, hold on sign-off's extraction, the clock trunk, the scan head latches, the port paths and the setup ECO), ``signoff_first.rst`` (the first full sign-off of both levels), ``signoff_second.rst`` (the second, of route-3 and spine-9), ``signoff_third.rst`` (the third, of route-3, spine-15 and spine-19), ``clock_plan.rst`` (spine-20 to spine-26: the clock between the levels), ``signoff_fourth.rst`` (the fourth full sign-off, of route-3 and spine-26, from a clean checkout), ``signoff_fifth.rst`` (spine-27: the slew behind ``test_mode``, and the fifth full sign-off, of route-3 and spine-27, the release run), ``flat_timing.rst`` (timing across both levels), ``gate_bist.rst`` (the gate-level BIST run), ``slice_route3.rst`` (route-3: the drop at the tracker SRAMs and the port buffers), ``grade_gap.rst`` (release 1.0's layouts timed at 909 ps, by path class), ``grade_1g1.rst`` (grade-1: the threshold swap for 1.1 GHz and its sign-off), ``grade_clean_build.rst`` (grade-1 from a clean checkout of 098eebd, whose release top was not release 1.0's), ``grade_release_run.rst`` (grade-1 from a clean checkout of 2bb220d), ``signoff_sixth.rst`` (route-4, spine-28 and spine-29: the count of U ways, the stand-in for the top's DRC, the routed clock ECO and the sixth full sign-off), ``signoff_seventh.rst`` (the seventh full sign-off, of route-4 and spine-29, the run of release 1.0.1). Layout pictures: ``bisf_slice_place.png`` and ``bisf_top_place.png``, made by ``flow/picture.tcl`` from the placed DEFs of place-1 and place-3, and ``bisf_slice_route.png`` and ``bisf_top_route.png`` from the final DEFs of route-4 and spine-29, ``bisf_slice_1g1.png`` and ``bisf_top_1g1.png`` from the final DEFs of grade-1 (``make GRADE=1g1 pictures``), and ``bisf_unit.png``, the whole unit with the SRAMs inside the slices, drawn by ``flow/unit_picture.py`` from the same DEFs (``make pictures``).
